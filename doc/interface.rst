@@ -153,9 +153,9 @@ Sample sets to one pixel are merged in the order in which they were accepted, an
 first. A sample set S with coverage C is merged into the records R[0] to R[n-1] of its pixel as follows. All arithmetic
 is exact and unsigned unless stated.
 
-1. **Tolerance.** T = ((|dz/dx| + |dz/dy|) >> SHIFT) + BIAS, from S's own gradients and the DEPTH_TOL register. The
+1. **Tolerance.** ``T = ((|dz/dx| + |dz/dy|) >> SHIFT) + BIAS``, from S's own gradients and the DEPTH_TOL register. The
    absolute value of -32768 is 32768.
-2. **Plane match.** R[i] matches when its primitive ID equals S's, or when |z(S) - z(R[i])| <= T. The first matching
+2. **Plane match.** R[i] matches when its primitive ID equals S's, or when ``|z(S) - z(R[i])| <= T``. The first matching
    record in depth order is taken, at index m.
 3. **Merge on a match.** With w_r = popcount(coverage of R[m]) and w_s = popcount(C), each 8-bit colour channel of R[m]
    becomes floor((c_r * w_r + c_s * w_s) / (w_r + w_s)). The coverage of R[m] becomes its own ORed with the bits of C

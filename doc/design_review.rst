@@ -1,0 +1,122 @@
+FMU design review
+=================
+
+Findings R1 to R8 were raised against the first plan, and S1 to S5 against the plan after those fixes. Each was shown
+with a concrete failing case. The fixes are in the FMU plan and the FMU interface, and no target of the specification
+was eased. A row stays open until the run that covers it has passed. The bench runs are named as given to ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - ``reg_wdata`` went from its pin straight into a core register. With the 2 ns input delay and the 0.9 ns crossing
+       bound the slack was about -1.1 ns before any wire, and ``reg_rdata`` had the same fault.
+     - high
+     - All register-port pins are registered in ``clk_reg`` flops beside the west pins, and crossings run flop to flop.
+     - the early sign-off of ``fmu`` (``make early-top``)
+     - open until run
+   * - R2
+     - The core set done for an ID read and ``rst_core_n`` fell 1 ns later. A ``clk_reg`` edge that had already sampled
+       done raised ``reg_ack`` about 5 ns later, with the read data cleared, while the core was in reset.
+     - high
+     - The core reset is synchronized into ``clk_reg`` and holds ``reg_ack`` low. A request still held is served once
+       the core is out of reset.
+     - ``reset_core``
+     - open until run
+   * - R3
+     - The synchronizer released at edge n and the intake's reset register at n+1. ``in_ready`` was 1 in that cycle,
+       and a beat taken at n+1 was dropped by flops still in reset.
+     - high
+     - Each ready is forced low by the synchronizer output during assertion and by the same registered reset stage as
+       the logic behind it.
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+     - open until run
+   * - R4
+     - Records are read at t+1 and written at t+5, so four distances are stale, and the bypass had sources for three.
+       Lanes 0 to 4 of one beat went to partition 0 at pixels 5, 6, 7, 8 and 5. Lane 4 merged against pixel 5 as it
+       was before lane 0, and its write erased lane 0's coverage. At d = 2 the colour loop blended against a colour
+       that had already left P3.
+     - high
+     - A source for each distance. d = 4 comes from a copy of the record written on the previous edge, which also
+       gives P3 its colour at d = 2 (FMU plan, section Merge pipeline).
+     - ``collide`` (d = 1 to 5 against the model)
+     - open until run
+   * - R5
+     - A full pixel held 0x01, 0x06 and 0x38. Set A matched the first record (now 0xC1), and set B, a cycle later,
+       lay behind all three with coverage 0xFF. Counts prepared from B's stale read evicted the first record and lost
+       three samples, where B owns no sample and must go.
+     - high
+     - The records' sample counts are computed inside the P2 loop from the forwarded coverage, within the loop's
+       budget.
+     - ``collide``, placed timing of the P2 loop
+     - open until run
+   * - R6
+     - The strip was sized for about 500 crossing wires. A beat from an odd row sends the four left lanes to right
+       partitions and the four right lanes to left ones at full rate, 1,024 data wires (2,048 if each partition mux
+       reads both intake entries). A 30 um strip has 625 M4 and 469 M6 tracks, 94% used before local routing.
+     - high
+     - Entry select per lane and pre-select per half bring the count to about 1,030. The strip grows to 56 um and
+       the die to 486 x 243 um, with 110 x 85 um partitions.
+     - the top's first global route, ``workload`` (beats from odd rows at full rate)
+     - open until run
+   * - R7
+     - With ``SURFACE_SLOTS`` = 4 a fourth insert took a 2-bit count from 3 to 0, and the pixel read as empty.
+     - medium
+     - The count has $clog2(``SURFACE_SLOTS`` + 1) bits (``COUNT_W``).
+     - ``collide`` (fills each slot of a pixel and inserts past it), ``scripts/slots_check.sh``
+     - open until run
+   * - R8
+     - P0's registers are the partition's port registers, gated by their stage's valid. Opening that gate for edge 3
+       needed ``ss_valid`` a cycle early, on a path from the top's transport register across the pin into a clock
+       gate. Clocking P0 in every cycle instead was missing from the quarter-load estimate.
+     - medium
+     - The top sends ``ss_early_valid`` from the grant register, registered at the partition pin, as P0's gate enable.
+     - the early sign-off of ``fmu_part`` (``make early-part``), the quarter-load power figure (planned)
+     - open until run
+   * - S1
+     - Eviction used sample counts taken before hidden samples were removed. With slots full at z = 10 (0x0F), z = 20
+       (0x30) and z = 30 (0xC0), a new set at z = 40 with coverage 0xFF evicted a visible record, though the newcomer
+       is fully hidden.
+     - high
+     - Evict on the counts of visible samples after the update. A newcomer that owns no visible sample is dropped
+       (FMU interface, section Merge, steps 3 to 6).
+     - ``collide``
+     - open until run
+   * - S2
+     - The power grid assumed two bumps in each 50 um square, from a 50 um grid per rail offset by 25 um. That is
+       twice the bumps that a 50 um pitch allows.
+     - high
+     - One 50 um grid with VDD and VSS in a checkerboard, 25 bumps a rail, and the straps sized from it (FMU plan,
+       section Power grid and IR).
+     - the IR analysis of the first full sign-off pass, with these bumps as sources (planned)
+     - open until run
+   * - S3
+     - The arbiter could grant one lane from both intake entries, while the crossbar carries one. Beat A sent lanes
+       0 to 3 and 4 to 7 to partitions 0 to 3, and beat B lanes 4 to 7 to partitions 4 to 7. With A's and B's lanes 4
+       to 7 granted in one cycle, one set of each pair was lost.
+     - high
+     - A lane of the newer beat is blocked while the same lane of the older beat is granted, and its partition waits.
+     - ``collide``
+     - open until run
+   * - S4
+     - A core reset dropped ``reg_ack`` asynchronously to ``clk_reg``, so a requester could sample it inconsistently and
+       hang.
+     - high
+     - ``reg_ack`` changes only at ``clk_reg`` edges. The core's done clears and crosses through a synchronizer, the
+       core's read data register has no reset, and the minimum core reset covers the delay.
+     - ``reset_core``
+     - open until run
+   * - S5
+     - Nothing held ``out_valid`` low at the start of a core reset. From a random power-up state with ``out_valid`` and
+       ``out_ready`` at 1, beats were transferred during reset.
+     - high
+     - ``out_valid`` is forced low by the same reset signals as ``in_ready``.
+     - ``reset_core``, ``reset_both``
+     - open until run

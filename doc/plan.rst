@@ -1,0 +1,658 @@
+FMU plan
+========
+
+The FMU is the surface-based antialiasing fragment merger of the GPU's render output unit. It merges sample sets into
+per-pixel surface records and, on a flush, resolves a 32x32 tile to colour. The GPU has twelve of these blocks, one per
+render output partition. Each takes eight sample sets a cycle at 1.1 GHz, which gives the chip its 105.6 G sample sets
+per second. The block is built
+in ASAP7. What is seen at its ports and registers is given in the FMU interface, and this plan gives the structure,
+floorplan and clocking behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - cells (estimate)
+     - macros
+     - routing
+   * - top
+     - ``fmu``
+     - 1
+     - 15,000
+     - none of its own
+     - M1 to M7
+   * - partition
+     - ``fmu_part``
+     - 8, hardened once
+     - 25,000 each
+     - 2 x ``SURFACE_SLOTS`` fakeregfile_128x64
+     - M1 to M6
+
+``SURFACE_SLOTS`` is planned at 3, which gives six macros a partition and 48 in the block, and about 215,000 placed
+instances (8 x 25,000 + 15,000 cells). It may be 2 to 4. We set it once from the first synthesis, to bring the partition
+nearest 25,000 cells, and the macro count follows. Throughput does not depend on it.
+
+Data flow
+---------
+
+- A beat of eight sample sets is taken into the intake, a two-entry buffer beside the south pins, where the partition of
+  each lane is decoded from address bits [2:0].
+- The arbiter grants each partition one lane a cycle, oldest beat first and then lowest lane first. That order is the
+  merge order where two sample sets meet on one pixel.
+- The crossbar first selects, for each lane, the intake entry that it sends from, and then pre-selects within each half
+  of the die. A mux and transport register for each partition send the set north to it.
+- The partition reads the records of the pixel, merges the set into them and writes them back.
+- On a flush the top sends 128 resolve steps to all partitions in lockstep, paced by credits from the output collection
+  FIFO, and joins the eight results of a step into one 256-bit beat.
+
+Because the crossbar carries one intake entry per lane, a lane of the newer beat is not granted in a cycle in which the
+same lane of the older beat is granted. Its partition waits a cycle.
+
+A beat whose eight lanes name eight partitions leaves the intake in one cycle, so the block takes eight sets a cycle.
+The merge pipeline has no stall, so the partition input has no ready. The top stops granting before a flush or a BIST
+run and lets the partitions drain.
+
+Merge pipeline
+--------------
+
+Edges are counted from the top's intake register.
+
+===== ====================================================================== =========
+edge  stage                                                                  where
+===== ====================================================================== =========
+0     intake register, partition decode                                      top
+1     grant register, early valid                                            top
+2     crossbar mux and transport register, early valid at the partition pin  top, pin
+3     P0 input register, read address to all macros of the partition         partition
+4     macro read                                                             macro
+5     P1 read data, occupancy, bypass select, tolerance and own sample count partition
+6     P2 plane-match and merge loop                                          partition
+7     P3 colour blend loop                                                   partition
+8     P4 macro write                                                         macro
+===== ====================================================================== =========
+
+A set reaches its macro write at edge 8, eight edges after the intake, against the specification's limit of nine.
+
+A set in P0 at edge t reads the macros at t+1 and is written at t+5. A later set to the same pixel that is in P0 at
+t+d therefore reads stale records for d = 1 to 4. Each distance has a source, chosen newest first by pixel index.
+
+=== ========================================================== =========================================
+d   records, with occupancy count                              colours, chosen in P3
+=== ========================================================== =========================================
+1   P2's own output register, fed back inside the P2 loop      P3's own output register, fed back in P3
+2   P2's output register, taken into P1                        the write copy (below)
+3   P3's output register (the record being written), into P1   carried with the records
+4   the write copy: the record written on the previous edge,   carried with the records
+    kept one more cycle, taken into P1
+5   the macro and the occupancy flops                          carried with the records
+=== ========================================================== =========================================
+
+The occupancy flops of a pixel are written at the same edge as its macros, from P3, and read in P1, so the count
+follows its records through the same sources.
+
+Storage
+~~~~~~~
+
+Each of the 128 pixels of a partition has ``SURFACE_SLOTS`` records of 128 bits, kept in depth order. A record is the
+sample set less its address. Slot s is held in two macros, one for each 64-bit half, addressed by the pixel index.
+Occupancy is kept in flops, a count of ``COUNT_W`` = $clog2(``SURFACE_SLOTS`` + 1) bits for each pixel, so a reset or a
+resolve clears the tile in one cycle.
+
+Merge loop
+~~~~~~~~~~
+
+P2 is a single-cycle loop, so that a second set to the same pixel can issue on the next cycle. It holds:
+
+- the plane-match compares against each forwarded record (same primitive ID, or 24-bit depth difference within the
+  tolerance)
+- the insert position
+- the visible coverage of each record and of the new set after the update, and their sample counts
+- the eviction choice and the slot permutation
+- the coverage merge
+
+The tolerance and the new set's own sample count are prepared in P0 and P1, outside the loop. The stored records'
+counts are not, because the set ahead can change them. Eviction uses the counts of visible samples after the update, and
+a new set that owns no visible sample is dropped. The loop has about 750 ps of logic and wire (see `Stage budget`_).
+
+The colour blend by sample count runs in P3 as a second single-cycle loop, on the weights and permutation that P2
+decided, and forwards its colours. The blend is exact integer arithmetic, as the FMU interface gives it in section
+Merge, so that the model and the RTL agree bit for bit.
+
+Resolve and BIST
+~~~~~~~~~~~~~~~~
+
+On resolve step k each partition reads pixel k from all its macros, weights each colour by its coverage count, fills
+uncovered samples with the clear colour and divides by eight. The result leaves ``RS_LATENCY`` (5) edges after the step
+is captured at the pin. With ``out_ready`` high a tile leaves in 128 consecutive cycles, and the last step clears the
+tile.
+
+Each partition has a March C- engine over all its macros in parallel, started from the register port. It muxes ahead of
+the macro input registers, so it adds no logic on the macro pins. Done and fail are reported per partition in STATUS.
+
+Register port
+~~~~~~~~~~~~~
+
+Requests are four-phase req/ack in the ``clk_reg`` domain. All register-port pins, in and out, are registered in
+``clk_reg`` flops beside the west pins. The registered request is synchronized into the core, where the registers are
+and the access is made, and a done level is synchronized back to raise ``reg_ack``. Address and data are held steady by
+the protocol, so they cross as qualified data. The core's read data register has no reset, so that ``reg_rdata`` stays
+valid while ``reg_ack`` is still high after a core reset.
+
+Partition interface
+-------------------
+
+Each partition port is registered beside its pin inside the partition, and all partition outputs come from partition
+flops. The top registers each partition output again before it uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, through the partition's root gate at the top
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset register, registered once more in the partition
+   * - ``ss_early_valid``
+     - in
+     - 1
+     - ``ss_valid`` one cycle ahead, from the top's grant register. Registered at the pin, it enables the P0 gate.
+   * - ``ss_valid``, ``ss_data``
+     - in
+     - 1, 128
+     - one sample set, from the top's transport register
+   * - ``rs_step``
+     - in
+     - 1
+     - one resolve step. The partition counts steps 0 to 127 itself and clears the tile after step 127.
+   * - ``rs_valid``, ``rs_data``
+     - out
+     - 1, 32
+     - resolved pixel, ``RS_LATENCY`` (5) edges after ``rs_step`` is captured at the pin
+   * - ``cfg_clear_color``, ``cfg_tol_bias``, ``cfg_tol_shift``
+     - in
+     - 32, 16, 4
+     - settings, static while the partition works
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse, given only while the partition is idle
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - levels, cleared by the next ``bist_start`` and by reset
+   * - ``busy``
+     - out
+     - 1
+     - a sample set, resolve step or BIST run is still in the partition
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan
+
+That is 240 pins, all on the partition's south edge.
+
+Stage budget
+------------
+
+Budgets are taken at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Flop figures are from the LVT DFF of the kit's
+slow Liberty at a moderate slew and load, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop to flop
+     - ps
+   * - clock period
+     - 909
+   * - clock to output
+     - -80
+   * - setup
+     - -15
+   * - setup uncertainty
+     - -27
+   * - left
+     - 787
+   * - logic and wire after the 5% late derate (787 / 1.05)
+     - 750
+
+The 5% derate on the clock paths acts only below their common point and is left out of this table. It is small
+between flops under one gate, and the placed timing of the P2 loop shows what it takes.
+
+The macro has only a typical view (0.7 V, 25 C), so we add 10% to its delays and setup at the slow corner. Figures that
+rest on the macro are estimates until a slow view exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arithmetic (ps)
+     - logic and wire (ps)
+   * - macro read data into P1
+     - (909 - 218 x 1.1 - 15 - 27) / 1.05
+     - about 600
+   * - P0 address to six macros
+     - (909 - 80 - 50 x 1.1 - 27) / 1.05
+     - about 710
+   * - P3 record to the macro write
+     - (909 - 80 - 50 x 1.1 - 27) / 1.05
+     - about 710
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 909 ps (1.1 GHz)
+     - everything except the register port's flops
+   * - ``clk_reg``
+     - 5 ns (200 MHz)
+     - register port, asynchronous to ``clk_core``
+
+There are two modes. In ``func`` both clocks run at the periods above and ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` the tester drives both clock ports at 10 ns, ``scan_mode`` and ``scan_en`` are 1, and all clock gates pass
+the clock. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
+
+Resets
+~~~~~~
+
+- Each domain has a reset (``rst_core_n``, ``rst_reg_n``), asserted asynchronously and released by a two-flop
+  synchronizer in that domain. ``scan_mode`` bypasses the synchronizer, so that the tester drives the reset pins
+  straight through.
+- The synchronized core reset is registered once at the top and once more in each partition, and distributed as a
+  timed synchronous signal.
+- All other flops have synchronous reset, so that each of them can be a scan flop. ASAP7 has no scan flop with an
+  asynchronous reset.
+- ``in_ready`` and ``out_valid`` are forced low by the core synchronizer output during assertion and by the same
+  registered reset stage that resets the logic behind them, so that their release lines up with that logic.
+- ``reg_ack`` is forced low at once by the ``clk_reg`` synchronizer during ``rst_reg_n``.
+- A core reset reaches the register side only through synchronizers, so ``reg_ack`` changes only at ``clk_reg`` edges.
+  The core's done level clears and crosses into ``clk_reg`` through two flops. The core reset crosses the same way, as a
+  level without asynchronous assertion, and holds ``reg_ack`` low until the core is out of reset. ``reg_ack`` therefore
+  falls by the third ``clk_reg`` edge after the assertion.
+
+Each reset must stay low for at least 20 ns with both clocks running, which is four ``clk_reg`` periods and 22
+``clk_core`` periods. The register side sets that length:
+
+- A core reset is seen by ``clk_reg`` through two synchronizer flops and the ``reg_ack`` flop, three edges, and the
+  assertion can fall anywhere in a period. Four ``clk_reg`` periods cover both.
+- A register reset clears the registered request, which the core must see low through its two-flop synchronizer
+  before the release. That takes about two ``clk_reg`` and two ``clk_core`` edges, about 12 ns.
+- On the core side, 22 periods are more than the reset needs to reach all partition flops (three edges, through the
+  synchronizer and the two reset registers) and to outlast the nine edges of the merge pipeline and the core half of a
+  register access (about six edges).
+
+Clock gating and skew
+~~~~~~~~~~~~~~~~~~~~~
+
+Clocks are gated at two levels.
+
+- At the top there is a root gate for each partition branch, enabled while that partition has work (traffic granted,
+  busy, resolve, BIST or reset in progress), and one each for the intake and crossbar stages and for the output
+  collection.
+- In a partition each pipeline stage's registers have a gate enabled by that stage's valid, and the resolve and BIST
+  logic have their own.
+- P0's gate must be enabled a cycle before its data arrives. The top sends ``ss_early_valid`` from the grant register,
+  and it is registered at the partition pin, so that no gate enable crosses the boundary unregistered (FMU design
+  review, R8).
+- Macro read and write enables are raised only in a cycle with an access.
+
+Skew is held to 100 ps over all register and macro clock pins of ``clk_core`` in the flat design, at each corner. We
+share it as 50 ps inside a partition and 50 ps for the top's balance against the partitions' insertion delay.
+
+Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
+the slow corner, so a root gate and a stage gate add some 60 to 120 ps before any buffer. The partition keeps its
+insertion delay short and reports it in its timing view, and the top balances its transport and collection registers
+against it. Inside a partition the macro clock pins are ahead of the stage gates, while the P0 and P1 flops are behind
+them. An early macro clock takes time from the address path and gives it to the read path. Both keep margin (about 710
+and 600 ps), but we let the tree builder balance the macro pins with the flops within the 50 ps share and do not rely on
+the difference.
+
+Port budgets
+------------
+
+The budgets are taken against the mean clock arrival at the port registers, so those registers must be clocked near
+the mean insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``in_*``
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+   * - ``out_*``
+     - ``clk_core``
+     - 410 ps
+     - 410 ps
+   * - ``reg_*``
+     - ``clk_reg``
+     - 2 ns
+     - 2 ns
+   * - all, in ``shift``
+     - 10 ns
+     - 3 ns
+     - 3 ns
+
+What is left inside the block, before the derate:
+
+- an input of a stream, 909 - 410 - 15 - 27 = 457 ps at worst (``out_ready``) to its register beside the pins
+- an output of a stream, 909 - 410 - 80 - 27 = 392 ps at worst (``out_valid``, ``out_data``) from its register
+- a register-port pin, about 2.9 ns
+- any port in ``shift``, about 6.9 ns
+
+With the register-port pins registered beside the west pins (FMU design review, R1), the 2 ns budgets are ordinary paths
+in the 5 ns period, and crossings run flop to flop. Crossings and the asynchronous reset inputs are bounded by
+set_max_delay of at most 0.9 ns, which a path from a pin with a 2 ns input delay could not meet.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition port is registered beside its pin on both sides of the boundary. A path across the boundary runs from
+the top's transport register (or a partition output flop) through the wire and the repeaters in the channel to the pin
+register on the other side. The period is split between the two levels' SDCs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - ps
+   * - top, transport register to the partition pin
+     - set with the constraints
+   * - partition, pin to its pin register
+     - set with the constraints
+   * - partition, output flop to its pin
+     - set with the constraints
+   * - top, partition pin to the collection register
+     - set with the constraints
+
+Area
+----
+
+The partition's first outline rests on cell estimates. We take an average cell of about 0.12 um2, with flops counted
+after the swap to SDFH (1.35 x 0.27 um). This is an estimate that the first synthesis replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - um2
+   * - 25,000 cells at about 0.12 um2
+     - 3,000
+   * - six macros of 8.36 x 33.6 um
+     - 1,685
+   * - taps (0.108 x 0.27 um, one in 25 um of row and at row ends)
+     - about 70
+   * - total
+     - 4,755
+   * - core at 54% utilization (cells, taps and macros over the core)
+     - 8,806
+
+We take 110 x 85 um (9,350 um2) as the first outline. At 54% it holds about 27,500 cells, which leaves room for the
+first synthesis to come in above the estimate.
+
+The die follows from two rows of four partitions above the strip:
+
+- width: 4 x 110 + 3 x 12 (channels) + 2 x 5 (west and east margins) = 486 um
+- height: 56 (strip) + 2 x 85 + 12 (channel) + 5 (north margin) = 243 um
+
+That is 486 x 243 um, at 2:1. The top's 15,000 cells (about 1,800 um2) fill under 10% of the strip, whose height is set
+by its wiring.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+These figures are filled in from the first synthesis of both levels. Where they differ from the plan, the outline, the
+die and this section are corrected. The design is not padded to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - first synthesis
+   * - ``SURFACE_SLOTS``
+     - 3
+     - not yet run
+   * - partition cells
+     - 25,000
+     - not yet run
+   * - partition flops
+     - at most 3,600 (8 chains of 450)
+     - not yet run
+   * - top cells
+     - 15,000
+     - not yet run
+   * - top flops
+     - at most 6,300 (14 chains of 450)
+     - not yet run
+   * - partition outline
+     - 110 x 85 um
+     - not yet run
+
+Floorplan
+---------
+
+::
+
+                                north: scan ports
+        +-------------+  +-------------+  +-------------+  +-------------+
+        |      p4     |  |      p5     |  |      p6     |  |      p7     |  85
+        +-------------+  +-------------+  +-------------+  +-------------+
+                                                                            12
+        +-------------+  +-------------+  +-------------+  +-------------+
+  west  |      p0     |  |      p1     |  |      p2     |  |      p3     |  85
+        +-------------+  +-------------+  +-------------+  +-------------+
+        |  intake, arbiter, crossbar, output collection, register port   |  56
+        +----------------------------------------------------------------+
+        partitions 110 x 85 um, channels 12 um        die 486 x 243 um
+                     south: in_*, out_*, clk_core, rst_core_n
+
+Partition p sits in column p mod 4, with p0 to p3 in the front row above the strip and p4 to p7 behind them. In-lanes
+c and c+4 and out-lanes c and c+4 have their pins under column c, so the common path runs straight north. The
+transport registers stand in the strip under their partition's column.
+
+All partitions are placed R0 with their pins on their south edge. The back row's buses run north on M7 over the front
+row, about 125 um, and drop into the channel between the rows. Their repeaters sit in the channels.
+
+Strip height
+~~~~~~~~~~~~
+
+The strip's height is set by the crossbar's horizontal wiring. After the entry select per lane and the pre-select per
+half, about 1,030 wires cross any vertical cut (eight lanes of 128 bits plus their valids). They run on M4 and M6 only,
+since M2 serves the cells.
+
+- M4 at a 0.048 um pitch gives 20.8 tracks a micron.
+- M6 at a 0.064 um pitch gives 15.6, less about 14% for the power straps, so 13.4.
+- Together that is 34.2 tracks a micron, and at 60% use 20.5 wires a micron.
+- 1,030 wires then need 1,030 / 20.5 = 50 um.
+
+The strip's cells use M1 to M3 under these wires, but their local nets take some M4. We allow about 6 um for that,
+so the strip is planned at 56 um. This is an estimate, and the top's first global route confirms or shrinks it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - south
+     - ``in_*``, ``out_*``, ``clk_core``, ``rst_core_n``
+     - 1,286
+     - M5, M7
+   * - west, at the strip
+     - ``clk_reg``, ``rst_reg_n``, ``reg_*``
+     - 77
+     - M4, M6
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 158
+     - M5, M7
+
+Each column carries 320 stream pins (two in-lanes of 128 bits and two out-lanes of 32 bits) in its 110 um, about 0.34
+um a pin. Alternating M5 and M7 puts pins of one layer about 0.69 um apart, some 14 M5 or 11 M7 tracks. The
+valid, ready, clock and reset pins sit at the centre of the south edge. The pin file is generated from the stream
+formats, in the order of the neighbouring crossbar's pins.
+
+The register port's 77 pins span the strip's 56 um of the west edge, and their ``clk_reg`` flops stand in the strip's
+west end beside them.
+
+A partition's 240 pins lie on M5 along its south edge, about 0.46 um a pin.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+::
+
+     +--------+------+--------+-----------+--------+------+--------+-----------+--------+------+--------+
+     | slot 0 |      | slot 0 |           | slot 1 |      | slot 1 |           | slot 2 |      | slot 2 |
+     |  low   | pin  |  high  |           |  low   | pin  |  high  |           |  low   | pin  |  high  |  33.6
+     |   MY   |  6   |   R0   |           |   MY   |  6   |   R0   |           |   MY   |  6   |   R0   |
+     +--------+------+--------+           +--------+------+--------+           +--------+------+--------+
+     |                                                                                                  |
+     |                      P0 to P4, bypass, occupancy, resolve, BIST                                  |  51.4
+     |                                                                                                  |
+     +--------------------------------------------------------------------------------------------------+
+                                   south: 240 pins on M5                                     110 x 85 um
+
+- The macros stand along the partition's north edge as three slot pairs. The two macros of a pair are mirrored, so that
+  their pins (M4, on the macro's west edge in R0) face one common pin channel about 6 um wide.
+- A pair is 8.36 + 6 + 8.36 = 22.7 um wide. The outer pairs sit flush with the west and east edges, which leaves two
+  bays of about 20.9 um between the pairs, wide enough for rows with taps.
+- Macros sit flush with the core's edge, since rows shorter than about 14 um beside a macro get no taps.
+- The logic lies between the macros and the south pins.
+- About 150 signal wires leave each macro, since the 64 write-mask pins are tied. The channel gives about 290 vertical
+  tracks on M3 and M5 for the pair's 300. The macros block only M1 to M4, so the rest turn south over the macros on M5.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+- A partition routes on M1 to M6, and its M5 and M6 also carry its power straps.
+- The top routes on M1 to M7, with the crossbar on M4 and M6 and the back row's buses on M7.
+- M8 and M9 carry power only.
+
+Power grid and IR
+-----------------
+
+Inside a partition the grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top
+adds M7 straps over the whole die, joined to the partitions' M6 pins, then M8 and M9.
+
+Bumps
+~~~~~
+
+All bumps are on one 50 um grid on M9, with VDD and VSS alternating in a checkerboard. Each bump feeds the M9 straps
+under a 20 um pad. A grid per rail, offset by 25 um from the other, would need twice the bumps that a 50 um pitch
+allows (FMU design review, S2).
+
+- Bump centres are at x = 25 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to 4) from the die's lower left corner, which
+  gives 10 x 5 = 50 bumps on the 486 x 243 um die.
+- VDD is where i + j is even and VSS where it is odd, so each rail has 25 bumps.
+- Bumps of one rail are 70.7 um apart on the diagonal and 100 um apart in x and y. Inside the bump field no point is
+  more than 50 um from a bump of each rail, and a die corner can be up to about 80 um from the nearest bump of a
+  rail.
+- Each bump serves about 4,700 um2 of die for its rail (118,100 um2 / 25).
+
+The M9, M8 and M7 straps are sized from these 25 bumps a rail.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of at most 3% per rail at 1.25 times full-load power. Drop scales with current, so that is
+2.4% at full load. The levels' drops add, so we share it as follows. These are the locked ``ir_drop_pct`` values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - share
+     - at 0.7 V
+   * - top
+     - bumps to the partition pins and the strip's cells
+     - 1.9%
+     - 13.3 mV
+   * - partition
+     - its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+
+Each macro counts 1.5 mW in the IR analysis. Full load is roughly 150 to 250 mW (an estimate), 72 mW of which is the 48
+macros. At 0.7 V that is 0.21 to 0.36 A a rail, about 9 to 14 mA a bump. The first power run replaces these figures.
+
+Power targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power
+     - limit
+     - measured
+   * - idle, against full load
+     - at most 15%
+     - not yet run
+   * - quarter load, against full load
+     - at most 40%
+     - not yet run
+
+The ratios are measured by the project's power script from the bench runs ``idle``, ``quarter`` and ``workload`` on the
+final netlists at the typical corner, with macro power excluded. With the gating above, idle traffic clocks little
+beyond the root gates, and a quarter load (two sets a cycle) clocks about a quarter of the stage registers.
+
+Test
+----
+
+- Full scan, shifted in the ``shift`` mode at 10 ns.
+- Chains hold at most 500 flops, and we aim at 450. Each stays within one clock domain and one level.
+- Each partition has 8 chains on its scan ports, and the top has 14, so the block has 78 scan ports in and 78 out
+  (partition p on bits 8p to 8p+7, the top on bits 64 to 77). The ``clk_reg`` flops form one of the top's chains.
+- Flops are swapped to SDFH after the floorplan and stitched by location after the first global placement, by the
+  project's database scripts.
+- Clock gates take ``scan_en`` on their test pin, and ``scan_en`` is buffered as a tree.
+- The reset synchronizers are bypassed by ``scan_mode`` and kept out of the chains. Their flops have an asynchronous
+  reset, for which ASAP7 has no scan flop, and the bypass lets the tester hold all resets through the pins during shift
+  and capture. Their few flops are not tested by scan.
+
+Checks
+------
+
+The sign-off command judges everything that it measures, at both levels. The project's short scripts cover the rest:
+
+- SLVT share at most 35% of cells at each level
+- the placed design and the flow's settings against the floorplan and scan targets (utilization, keep-outs, pin sides,
+  macro orientation, chains, routing layers)
+- flat skew and flat timing across the hierarchy
+- the idle and quarter-load power ratios
+- no macro enable raised without an access (a bench assertion)
+- scan shift through all chains on the final netlist
+- a short four-state simulation in which no control output is unknown after reset
+- the design at ``SURFACE_SLOTS`` = 2 and 4 (``scripts/slots_check.sh``)
+
+RTL status
+----------
+
+The RTL is not frozen.
