@@ -1,6 +1,6 @@
 // Shared sizes and field positions of the fragment merger.
 `ifndef FMU_SURFACE_SLOTS
-`define FMU_SURFACE_SLOTS 3
+`define FMU_SURFACE_SLOTS 4
 `endif
 
 package fmu_pkg;
