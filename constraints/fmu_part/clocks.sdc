@@ -1,0 +1,34 @@
+# CORE CLOCK
+if {$::sdc_mode eq "func"} {
+  set core_period 909
+} else {
+  set core_period 10000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+if {$::sdc_mode eq "func"} {
+  # Functional mode: scan muxes and clock gate test pins stay on their functional inputs.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: test mode is off.
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # Shift: every scan flop takes its scan input and every clock gate passes the clock.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift: test mode is on, as the top holds it during shift.
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The register file has a typical view only, so its own delays carry 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]

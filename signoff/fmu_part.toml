@@ -1,0 +1,39 @@
+include = "signoff/fmu_part.limits.toml"
+design = "designs/fmu_part.json"
+
+[files]
+synth = "build/fmu_part/synth/synth.v"
+def = "build/fmu_part/place/placed.def"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+[[mode]]
+name = "func"
+sdc = ["constraints/fmu_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmu_part/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+output_ns = [0.0, 0.3636]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
