@@ -1,0 +1,139 @@
+# LIBRARIES
+
+proc read_libraries {macro_lefs macro_libs} {
+  set platform $::env(PLATFORM)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
+                   SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  set_thread_count $::env(THREADS)
+
+  # Repairs keep to the cells that synthesis may use. Scan flops and clock
+  # gates come in only by the scan swap and the RTL.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG* SDF*}
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc set_layer_parasitics {} {
+  source $::env(PLATFORM)/setRC.tcl
+}
+
+# CONSTRAINTS
+
+# An SDC object query that matches nothing is only a warning in the timer, so the
+# queries are wrapped while the file is read and every empty one stops the flow.
+proc read_constraints {sdc} {
+  if {![file exists $sdc]} {
+    error "constraints $sdc are missing"
+  }
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::${query}_unchecked
+    proc ::$query {args} [format {
+      set found [%1$s_unchecked {*}$args]
+      if {$found eq "" && "-quiet" ni $args} {
+        lappend ::sdc_misses "%1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  set ::sdc_misses {}
+  try {
+    read_sdc $sdc
+  } finally {
+    foreach query $queries {
+      rename ::$query {}
+      rename ::${query}_unchecked ::$query
+    }
+  }
+  if {[llength $::sdc_misses] > 0} {
+    foreach miss $::sdc_misses {
+      puts "constraint matches nothing: $miss"
+    }
+    error "[llength $::sdc_misses] constraint queries in $sdc match nothing"
+  }
+}
+
+# Endpoints that the constraints leave untimed on purpose are matched by
+# allowed. The listing is read against its own count, so that a change in
+# its form stops the flow instead of passing it.
+proc check_constrained_endpoints {allowed} {
+  with_output_to_variable text {
+    check_setup -unconstrained_endpoints -verbose
+  }
+  set count 0
+  regexp {([0-9]+) unconstrained endpoints} $text -> count
+  set listed {}
+  foreach line [split $text "\n"] {
+    if {[string match "  *" $line] && [string trim $line] ne ""} {
+      lappend listed [string trim $line]
+    }
+  }
+  if {[llength $listed] != $count} {
+    error "read [llength $listed] of $count unconstrained endpoints"
+  }
+
+  set open {}
+  foreach endpoint $listed {
+    set exempt 0
+    foreach pattern $allowed {
+      if {[string match $pattern $endpoint]} {
+        set exempt 1
+      }
+    }
+    if {!$exempt} {
+      lappend open $endpoint
+    }
+  }
+  puts "unconstrained endpoints: $count, [expr {$count - [llength $open]}] of them untimed on purpose"
+  if {[llength $open] > 0} {
+    puts "  [join [lrange $open 0 19] "\n  "]"
+    error "[llength $open] endpoints are unconstrained"
+  }
+}
+
+# STAGES
+
+proc load_stage {odb} {
+  if {![file exists $odb]} {
+    error "stage database $odb is missing"
+  }
+  read_db $odb
+}
+
+proc save_stage {odb} {
+  file mkdir [file dirname $odb]
+  write_db $odb.part
+  file rename -force $odb.part $odb
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}

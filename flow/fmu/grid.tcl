@@ -1,0 +1,92 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/setup.tcl
+source $flow/fmu/settings.tcl
+
+read_libraries $macro_lefs $macro_libs
+load_stage $stage_dir/floorplan/3_taps.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails run only where the top has rows, in the strip and the channels. M7
+# covers the whole die and carries the rails' current up to M8 and M9.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 {*}$strap_m8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# PARTITION GRID
+# The partitions' M6 supply pins are joined from the M7 straps that cross
+# them. The via cut pitch keeps V6 cuts at the deck's spacing.
+define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# BUMPS
+# One 50 um grid over the die, VDD and VSS alternating as a checkerboard.
+# Each bump feeds the M9 straps of its net under its pad, and those points
+# are written as the sources of the IR analysis.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set columns_of_bumps [expr {int(floor([microns [$die dx]] / $bump_pitch))}]
+set rows_of_bumps [expr {int(floor([microns [$die dy]] / $bump_pitch))}]
+set x0 [expr {([microns [$die dx]] - ($columns_of_bumps - 1) * $bump_pitch) / 2}]
+set y0 [expr {([microns [$die dy]] - ($rows_of_bumps - 1) * $bump_pitch) / 2}]
+
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      dict lappend straps $net_name [list [microns [$wire xMin]] [microns [$wire xMax]]]
+    }
+  }
+}
+
+set sources [dict create VDD {} VSS {}]
+set bumps {}
+for {set row 0} {$row < $rows_of_bumps} {incr row} {
+  for {set column 0} {$column < $columns_of_bumps} {incr column} {
+    set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$x0 + $column * $bump_pitch}]
+    set y [expr {$y0 + $row * $bump_pitch}]
+    set fed 0
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x1 x2
+      set centre [expr {($x1 + $x2) / 2}]
+      if {abs($centre - $x) <= $bump_pad / 2} {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+        set fed 1
+      }
+    }
+    if {!$fed} {
+      error [format "bump at %.1f, %.1f has no %s strap under its pad" $x $y $net_name]
+    }
+    lappend bumps [format "%s %.3f %.3f" $net_name $x $y]
+  }
+}
+set channel [open $stage_dir/floorplan/bumps.toml w]
+puts $channel "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $channel "sources.$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "]\n\]"
+}
+close $channel
+set channel [open $stage_dir/floorplan/bumps.txt w]
+puts $channel [join $bumps "\n"]
+close $channel
+puts "bumps: $columns_of_bumps x $rows_of_bumps at $bump_pitch um"
+
+save_stage $stage_dir/floorplan/4_grid.odb

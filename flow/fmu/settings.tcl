@@ -1,0 +1,59 @@
+set design fmu
+set stage_dir $::env(BUILD)/fmu
+set netlist [env_or TOP_NETLIST $::env(BUILD)/fmu/synth/synth.v]
+set constraints [env_or TOP_SDC constraints/fmu/func.sdc]
+
+# LIBRARIES
+# The partition enters as the abstract of its placed layout. It has no timing
+# view yet, so the top places without timing through the partitions.
+set partition_master fmu_part
+set macro_lefs [list $::env(BUILD)/fmu_part/place/fmu_part.lef]
+set macro_libs {}
+
+# FLOORPLAN
+set columns 4
+set channel 12.0                       ;# the specification's maximum between partitions
+set strip_height 56.0                  ;# crossbar wiring across the south strip
+set edge_margin 5.0
+set core_margin 1.08
+set site asap7sc7p5t
+set x_step 0.432                       ;# sites and the M3 and M5 tracks of both levels repeat on this
+set y_step 0.54
+
+# PINS
+set south_layers {M5 M7}
+set west_layers {M4 M6}
+set north_layers {M5 M7}
+set pin_depth 0.3
+set south_pins $stage_dir/floorplan/south_pins.txt
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_reach 14.0
+
+# POWER GRID
+# M7 straps come closer than the narrowest channel, so that every channel's
+# rails reach both nets.
+set rail_width 0.018
+set strap_m7 {-width 0.544 -spacing 1.0 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0}
+set strap_m9 {-width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_pad 20.0
+
+# SCAN
+set scan_chains 14
+set scan_first_bit 64                  ;# bits 0 to 63 belong to the partitions
+set scan_fixed {clk_reg 77}           ;# the register port's chain is the last, as the constraints expect
+set scan_aim 450
+set scan_limit 500
+
+# ROUTING
+set signal_layers M2-M7
+set max_routing_layer M7
+
+# PLACEMENT
+set density_margin 0.08

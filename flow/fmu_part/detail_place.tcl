@@ -1,0 +1,30 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/setup.tcl
+source $flow/common/checks.tcl
+source $flow/common/report.tcl
+source $flow/fmu_part/settings.tcl
+
+read_libraries $macro_lefs $macro_libs
+load_stage $stage_dir/place/3_repair.odb
+read_constraints $constraints
+set_layer_parasitics
+set_routing_layers -signal $signal_layers
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+check_constrained_endpoints $untimed_in_func
+check_macros
+check_supplies {VDD VSS}
+
+# REPORT
+estimate_parasitics -placement
+write_placement_report $stage_dir/place/placement.rpt $merge_loop_cells
+
+set out $stage_dir/place
+save_stage $out/placed.odb
+write_def $out/placed.def
+write_verilog $out/placed.v
+write_abstract_lef -bloat_occupied_layers $out/$design.lef

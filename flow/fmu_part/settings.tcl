@@ -1,0 +1,54 @@
+set design fmu_part
+set stage_dir $::env(BUILD)/fmu_part
+set netlist [env_or PART_NETLIST $::env(BUILD)/fmu_part/synth/synth.v]
+set constraints [env_or PART_SDC constraints/fmu_part/func.sdc]
+
+# LIBRARIES
+set macro_master fakeregfile_128x64
+set macro_lefs [list $::env(PLATFORM)/lef/$macro_master.lef]
+set macro_libs [list [env_or MACRO_LIB $::env(PLATFORM)/lib/NLDM/$macro_master.lib]]
+
+# FLOORPLAN
+set utilization 0.54
+set placement_growth 0.02              ;# net growth of cell area from synthesis to placement
+set outline_skew 25.0                  ;# width minus height, which keeps the top at 2:1
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set width_step 0.432                   ;# sites and the M3 and M5 tracks repeat on this
+set height_step 0.54
+
+# MACROS
+set pin_channel 6.0                    ;# between the two macros of a slot, pins facing
+set macro_track_step 0.048             ;# puts the macros' M4 pins on M4 tracks
+
+# PINS
+set pin_layers {M3 M5}
+set pin_depth 0.25
+set pin_span 0.9                       ;# share of the south edge that the pins use
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_reach 14.0
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0}
+set strap_m6 {-width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.0}
+
+# SCAN
+set scan_chains 8
+set scan_first_bit 0
+set scan_aim 450
+set scan_limit 500
+
+# ROUTING
+set signal_layers M2-M6
+set max_routing_layer M6
+
+# PLACEMENT
+set density_margin 0.08                ;# over the cells' share of the free core
+set merge_loop_cells p2_*                  ;# the P2 output registers, which feed back into P2
+set untimed_in_func {scan_out* */SI}     ;# false paths of the functional mode, timed in shift
