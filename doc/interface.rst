@@ -162,7 +162,7 @@ is exact and unsigned unless stated.
    that no nearer record holds. Every record behind R[m] loses the bits of C. R[m] keeps its depth, gradients and
    primitive ID.
 4. **Insert when nothing matches.** S goes in at position p, the number of records whose depth is less than or equal to
-   z(S), so that a new surface of equal depth stands behind the old one. Its coverage is the bits of C that no record
+   z(S). (A set of equal depth always matches in step 2, since T is never negative.) Its coverage is the bits of C that no record
    ahead of it holds. Every record behind it loses the bits of C. If its coverage is zero, S is dropped.
 5. **Cleanup.** Every record whose coverage has become zero is removed, and the others keep their order.
 6. **Eviction.** If more than ``SURFACE_SLOTS`` records remain, the one with the fewest coverage bits after steps 3 to 5
@@ -219,7 +219,7 @@ BIST
 
 A BIST run tests all 48 macros at once with March C- (six elements, ten operations a word). From the cycle in which it
 starts, ``in_ready`` is 0 and STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. The run takes about
-3,000 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
+1,300 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
 partition in which any macro returned a wrong bit, BIST_BUSY falls and ``in_ready`` is released. The run overwrites the
 macros, so the tile is empty afterwards. BIST_DONE and BIST_FAIL are cleared when the next run starts and at a core
 reset.
@@ -249,8 +249,9 @@ both resets must be applied once before either is used alone.
    * - ``rst_core_n`` low
      - ``in_ready`` and ``out_valid`` fall at once, without a clock edge. Sample sets in flight are lost, the tile is
        emptied, a flush or BIST run is abandoned and the registers take their reset values.
-     - ``reg_ack`` is 0 from the third rising ``clk_reg`` edge after the assertion until the core is out of reset. An
-       acknowledge seen before that belongs to an access completed before the reset and carries its data.
+     - ``reg_ack`` is 0 from the fourth rising ``clk_reg`` edge after the assertion until the core is out of reset
+       (the third, where the first edge samples the assertion cleanly). An acknowledge seen before that belongs to an
+       access completed before the reset and carries its data.
    * - ``rst_core_n`` released
      - ``in_ready`` may rise from the third ``clk_core`` edge after the release. A beat offered from the first cycle
        after the release is either accepted and merged once, or refused.
@@ -285,8 +286,8 @@ Where requests meet
      - dropped, as it owns no visible sample
    * - coverage ties in eviction
      - the farthest of the tied records is evicted
-   * - depth ties on insert
-     - the new surface goes behind the stored one of equal depth
+   * - equal depth of a new set and a record
+     - always a plane match, since the tolerance is never negative
    * - zero coverage
      - the lane is ignored
    * - a flush or BIST start with sample sets in flight

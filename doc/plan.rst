@@ -33,9 +33,11 @@ Levels
      - 2 x ``SURFACE_SLOTS`` fakeregfile_128x64
      - M1 to M6
 
-``SURFACE_SLOTS`` is planned at 3, which gives six macros a partition and 48 in the block, and about 215,000 placed
-instances (8 x 25,000 + 15,000 cells). It may be 2 to 4. We set it once from the first synthesis, to bring the partition
-nearest 25,000 cells, and the macro count follows. Throughput does not depend on it.
+``SURFACE_SLOTS`` was planned at 3, which gives six macros a partition and 48 in the block, and about 215,000 placed
+instances (8 x 25,000 + 15,000 cells). It may be 2 to 4. It is set once from the first synthesis, to bring the partition
+nearest 25,000 cells, and the macro count follows. Throughput does not depend on it. The first synthesis gave about
+14,400 cells a partition at 3 slots and 19,800 at 4, so ``SURFACE_SLOTS`` is 4, with eight macros a partition and 64 in
+the block (see First synthesis below).
 
 Data flow
 ---------
@@ -283,9 +285,10 @@ Resets
   registered reset stage that resets the logic behind them, so that their release lines up with that logic.
 - ``reg_ack`` is forced low at once by the ``clk_reg`` synchronizer during ``rst_reg_n``.
 - A core reset reaches the register side only through synchronizers, so ``reg_ack`` changes only at ``clk_reg`` edges.
-  The core's done level clears and crosses into ``clk_reg`` through two flops. The core reset crosses the same way, as a
-  level without asynchronous assertion, and holds ``reg_ack`` low until the core is out of reset. ``reg_ack`` therefore
-  falls by the third ``clk_reg`` edge after the assertion.
+  The core's done level clears and crosses into ``clk_reg`` through two flops. The ``rst_core_n`` pin crosses the same
+  way, as a level through two plain flops without asynchronous assertion, and holds ``reg_ack`` low until the core is
+  out of reset. ``reg_ack`` therefore falls by the fourth ``clk_reg`` edge after the assertion, and by the third when
+  the first edge samples the assertion cleanly.
 
 Each reset must stay low for at least 20 ns with both clocks running, which is four ``clk_reg`` periods and 22
 ``clk_core`` periods. The register side sets that length:
@@ -377,14 +380,20 @@ register on the other side. The period is split between the two levels' SDCs.
 
    * - share
      - ps
-   * - top, transport register to the partition pin
-     - set with the constraints
+   * - top, transport register to the partition pin (partition input delay, 50%)
+     - 454.5
    * - partition, pin to its pin register
-     - set with the constraints
+     - 427.5
    * - partition, output flop to its pin
-     - set with the constraints
-   * - top, partition pin to the collection register
-     - set with the constraints
+     - 518.4
+   * - top, partition pin to the collection register (partition output delay, 40%)
+     - 363.6
+
+The partition needs only a flop's setup or clock-to-output and a short wire at each port, so the top takes most of the
+period. Its input share covers about 80 ps of clock-to-output, about 150 ps of repeated wire to a back-row pin (an
+estimate, about 150 um) and its 50 ps of skew, about 280 ps against 454.5 ps. Its output share covers the wire back,
+about 30 ps of setup and the skew, about 230 ps against 363.6 ps. Minimum delays are 0, below the top's real earliest
+arrival, so the partition's own hold checks are conservative. In ``shift`` the shares are 5.0 ns in and 4.0 ns out.
 
 Area
 ----
@@ -433,22 +442,39 @@ die and this section are corrected. The design is not padded to reach a size.
      - first synthesis
    * - ``SURFACE_SLOTS``
      - 3
-     - not yet run
+     - 4
    * - partition cells
      - 25,000
-     - not yet run
+     - 19,835 (2,709 um2 of cells), 14,358 at 3 slots
    * - partition flops
      - at most 3,600 (8 chains of 450)
-     - not yet run
-   * - top cells
+     - 3,117, in 8 chains of 390
+   * - top cells, partitions aside
      - 15,000
-     - not yet run
+     - 26,035 (3,722 um2)
    * - top flops
      - at most 6,300 (14 chains of 450)
-     - not yet run
-   * - partition outline
+     - 6,174, in 13 ``clk_core`` chains of about 469 and one ``clk_reg`` chain of 79
+   * - partition outline (die)
      - 110 x 85 um
-     - not yet run
+     - 114.9 x 89.6 um
+   * - top die
+     - 486 x 243 um
+     - 505.0 x 252.7 um
+   * - block cells
+     - about 215,000
+     - about 185,000 after synthesis, 8 x 21,300 + 33,500 after placement with repair buffers (taps aside)
+
+The partition came in 21% under its estimate even at four slots, and the top 74% over. The top's excess is in its
+registers. It has about 6,200 flops (two 1,024-bit intake entries, eight 130-bit transport registers and a nine-beat
+collection FIFO of 256 bits), and each needs its hold multiplexer and, on ASAP7's inverting flops, often an inverter.
+The estimates above are corrected to these figures, and nothing was added or removed to approach them.
+
+The partition's outline follows from its synthesized area. The core is (cell area x 1.02 for placement growth + taps +
+macros) / 0.54, and its width exceeds its height by 25 um so that the die stays at 2:1 with a 56 um strip, 12 um
+channels and 5 um margins (die width 4 W + 46 = 2 x (2 H + 73), the die height, so W - H = 25 um). The die is that core plus 1.08 um on each side, rounded to
+the placement grid. The partition pitch is then rounded down to the 0.432 x 0.54 um grid, which leaves channels of 11.66
+um across and 11.88 um between the rows.
 
 Floorplan
 ---------
