@@ -87,12 +87,15 @@ t+d therefore reads stale records for d = 1 to 4. Each distance has a source, ch
 d   records, with occupancy count                              colours, chosen in P3
 === ========================================================== =========================================
 1   P2's own output register, fed back inside the P2 loop      P3's own output register, fed back in P3
-2   P2's output register, taken into P1                        the write copy (below)
+2   P2's output register, taken into P1                        P3's output register, taken in P2
 3   P3's output register (the record being written), into P1   carried with the records
 4   the write copy: the record written on the previous edge,   carried with the records
     kept one more cycle, taken into P1
 5   the macro and the occupancy flops                          carried with the records
 === ========================================================== =========================================
+
+At d = 2 the colour is the one that the write copy holds a cycle later. It is taken from P3's output register while
+the set is in P2, so that P3 itself only chooses among its own forwarded colours.
 
 The occupancy flops of a pixel are written at the same edge as its macros, from P3, and read in P1, so the count
 follows its records through the same sources.

@@ -191,14 +191,12 @@ module fmu_part
   logic [16:0] gradient_x;
   logic [16:0] gradient_y;
   logic [16:0] gradient_sum;
-  logic [16:0] tolerance;
 
   assign dzdx         = p0_set[DZDX_LSB +: 16];
   assign dzdy         = p0_set[DZDY_LSB +: 16];
   assign gradient_x   = dzdx[15] ? 17'(~{1'b1, dzdx}) + 17'd1 : {1'b0, dzdx};
   assign gradient_y   = dzdy[15] ? 17'(~{1'b1, dzdy}) + 17'd1 : {1'b0, dzdy};
   assign gradient_sum = gradient_x + gradient_y;
-  assign tolerance    = (gradient_sum >> p0_tol_shift) + 17'(p0_tol_bias);
 
   // READ STAGE
   logic                rd_valid;
@@ -206,7 +204,9 @@ module fmu_part
   logic                rd_last;
   logic [SET_W-1:0]    rd_set;
   logic [PIXEL_W-1:0]  rd_pixel;
-  logic [16:0]         rd_tolerance;
+  logic [16:0]         rd_gradient_sum;
+  logic [15:0]         rd_tol_bias;
+  logic [3:0]          rd_tol_shift;
   logic                rs_issue_q;
   logic                rs_last_q;
   logic                bist_read_issued;
@@ -216,9 +216,11 @@ module fmu_part
   assign read_stage_enable = read_enable_q;
 
   always_ff @(posedge read_clk) begin
-    rd_set       <= p0_set;
-    rd_pixel     <= read_address_q;
-    rd_tolerance <= tolerance;
+    rd_set          <= p0_set;
+    rd_pixel        <= read_address_q;
+    rd_gradient_sum <= gradient_sum;
+    rd_tol_bias     <= p0_tol_bias;
+    rd_tol_shift    <= p0_tol_shift;
   end
 
   always_ff @(posedge clk_core) begin
@@ -303,22 +305,27 @@ module fmu_part
   // P1 READ DATA, OCCUPANCY, BYPASS SELECT
   logic                p1_resolve;
   logic                p1_forward;
-  logic                p1_forward_data;                // copy of p1_forward for the wide data multiplexers
+  logic [SLOTS:0]      p1_forward_copy;                // copies of p1_forward that keep the loop's fan-out low
+  logic [SLOTS-1:0]    p1_forward_data;
   logic                p1_copy_color;
   logic [RECORD_W-1:0] p1_record [SLOTS];
   logic [SET_W-1:0]    p1_set;
   logic [23:0]         p1_z_low;
   logic [23:0]         p1_z_high;
   logic [3:0]          p1_weight;
+  logic [16:0]         shifted_gradient;
   logic [24:0]         z_sum;
   logic [24:0]         z_difference;
   logic [3:0]          set_weight;
   logic [3:0]          bypass_count [SLOTS];
   logic [3:0]          p1_count [SLOTS];
 
-  assign p1_enable    = rd_valid || rd_resolve || bist_read_in_flight;
-  assign z_sum        = 25'(rd_set[Z_LSB +: 24]) + 25'(rd_tolerance);
-  assign z_difference = 25'(rd_set[Z_LSB +: 24]) - 25'(rd_tolerance);
+  assign p1_enable = rd_valid || rd_resolve || bist_read_in_flight;
+
+  // The tolerance is finished here rather than in P0, as one three-input sum beside the macro read.
+  assign shifted_gradient = rd_gradient_sum >> rd_tol_shift;
+  assign z_sum            = 25'(rd_set[Z_LSB +: 24]) + 25'(rd_tol_bias) + 25'(shifted_gradient);
+  assign z_difference     = 25'(rd_set[Z_LSB +: 24]) - 25'(rd_tol_bias) - 25'(shifted_gradient);
 
   always_comb begin
     set_weight = '0;
@@ -345,7 +352,8 @@ module fmu_part
     p1_z_high       <= z_sum[24] ? '1 : z_sum[23:0];
     p1_weight       <= set_weight;
     p1_forward      <= hit_p1;
-    p1_forward_data <= hit_p1;
+    p1_forward_copy <= {(SLOTS+1){hit_p1}};
+    p1_forward_data <= {SLOTS{hit_p1}};
     p1_copy_color   <= hit_p2;
   end
 
@@ -380,7 +388,7 @@ module fmu_part
   end
 
   fmu_part_merge u_merge (
-    .forward         (p1_forward),
+    .forward         (p1_forward_copy),
     .forward_data    (p1_forward_data),
     .read_records    (read_shapes),
     .forward_records (forward_shapes),
@@ -405,16 +413,38 @@ module fmu_part
   logic [SLOTS*(SLOTS+1)-1:0]   p2_select;
   logic [SLOTS-1:0]             p2_matched;
   logic [SLOTS-1:0]             p2_forward_matched;
-  logic [SLOTS-1:0]             p2_copy_matched;
-  logic [SLOTS-1:0]             p2_carried_matched;
-  logic [14:0]                  p2_record_factor;
-  logic [14:0]                  p2_set_factor;
+  logic [COLOR_W-1:0]           matched_color;
+  logic [COLOR_W-1:0]           p2_matched_color;      // zero when P3 takes its own forward
+  logic [SLOTS-1:0]             blend_slot;
+  logic [SLOTS-1:0]             p2_blend_slot;         // slot k takes the blended colour
+  logic [4*15-1:0]              p2_record_factor;      // one copy per colour channel
+  logic [4*15-1:0]              p2_set_factor;
   logic [SLOTS*COLOR_W-1:0]     p2_carried_colors;
   logic [COLOR_W-1:0]           p2_set_color;
+  logic [COLOR_W-1:0]           p2_blend_color;        // copy of p2_set_color for the blend products
   logic                         p2_forward;
   logic                         p2_copy_color;
 
   assign p2_enable = p1_valid;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      blend_slot[k] = |(slot_select[k*(SLOTS+1) +: SLOTS] & matched);
+    end
+  end
+
+  // The write copy that P3 reads at distance 2 is P3's output register now, so the matched colour is
+  // selected here for every source but P3's own forward.
+  always_comb begin
+    matched_color = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (matched[i] && p1_copy_color) begin
+        matched_color = matched_color | p3_record[i][REC_COLOR_LSB +: COLOR_W];
+      end else if (matched[i]) begin
+        matched_color = matched_color | p1_record[i][REC_COLOR_LSB +: COLOR_W];
+      end
+    end
+  end
 
   always_ff @(posedge p2_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -425,11 +455,14 @@ module fmu_part
     p2_select          <= slot_select;
     p2_matched         <= matched;
     p2_forward_matched <= p1_forward ? matched : '0;
-    p2_copy_matched    <= !p1_forward && p1_copy_color ? matched : '0;
-    p2_carried_matched <= !p1_forward && !p1_copy_color ? matched : '0;
-    p2_record_factor   <= record_factor;
-    p2_set_factor      <= set_factor;
+    p2_matched_color   <= p1_forward ? '0 : matched_color;
+    for (int channel = 0; channel < 4; channel++) begin
+      p2_record_factor[channel*15 +: 15] <= record_factor;
+      p2_set_factor[channel*15 +: 15]    <= set_factor;
+    end
+    p2_blend_slot      <= blend_slot;
     p2_set_color       <= p1_set[COLOR_LSB +: COLOR_W];
+    p2_blend_color     <= p1_set[COLOR_LSB +: COLOR_W];
     p2_pixel           <= p1_pixel;
     p2_forward         <= p1_forward;
     p2_copy_color      <= p1_copy_color;
@@ -457,14 +490,15 @@ module fmu_part
     .forward         (p2_forward),
     .from_copy       (p2_copy_color),
     .forward_matched (p2_forward_matched),
-    .copy_matched    (p2_copy_matched),
-    .carried_matched (p2_carried_matched),
+    .matched_color   (p2_matched_color),
     .carried_colors  (p2_carried_colors),
     .forward_colors  (forward_colors),
     .copy_colors     (copy_colors),
     .set_color       (p2_set_color),
+    .blend_color     (p2_blend_color),
     .slot_select     (p2_select),
     .matched         (p2_matched),
+    .blend_slot      (p2_blend_slot),
     .record_factor   (p2_record_factor),
     .set_factor      (p2_set_factor),
     .slot_colors     (slot_colors)
@@ -542,10 +576,12 @@ module fmu_part
 
   // RESOLVE
   logic [SLOTS*RECORD_W-1:0] p1_records;
+  logic [SLOTS*4-1:0]        p1_counts;
   logic                      sum_valid;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_records
     assign p1_records[i*RECORD_W +: RECORD_W] = p1_record[i];
+    assign p1_counts[i*4 +: 4]                = p1_count[i];
   end
 
   assign resolve_enable = rs_step_q || p1_resolve || sum_valid || !rst_q;
@@ -558,6 +594,7 @@ module fmu_part
     .load_color  (sum_valid),
     .clear_color (cfg_clear_color),
     .records     (p1_records),
+    .counts      (p1_counts),
     .step_pixel  (resolve_pixel),
     .color       (rs_data)
   );

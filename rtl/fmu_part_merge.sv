@@ -2,8 +2,8 @@
 module fmu_part_merge
   import fmu_pkg::*;
 (
-  input  logic                                     forward,          // take the P2 output register's records
-  input  logic                                     forward_data,     // copy of forward for the wide data multiplexers
+  input  logic [SURFACE_SLOTS:0]                   forward,          // take P2's own records, a copy per slot and one for the set
+  input  logic [SURFACE_SLOTS-1:0]                 forward_data,     // further copies for the wide data multiplexers
   input  logic [SURFACE_SLOTS*REC_COLOR_LSB-1:0]   read_records,     // from P1, empty slots with zero coverage
   input  logic [SURFACE_SLOTS*REC_COLOR_LSB-1:0]   forward_records,
   input  logic [SURFACE_SLOTS*4-1:0]               read_counts,      // sample count of each record
@@ -54,8 +54,6 @@ module fmu_part_merge
   // Both record sources are compared in parallel and the flags are selected afterwards, which keeps the
   // forward multiplexer out of the 24-bit compares.
   logic [SHAPE_W-1:0] record [SLOTS];
-  logic [7:0]         coverage [SLOTS];
-  logic [SLOTS-1:0]   present;
   logic [SLOTS-1:0]   match;
   logic [SLOTS-1:0]   nearer;                          // record depth <= set depth
 
@@ -92,47 +90,75 @@ module fmu_part_merge
       .nearer           (forward_nearer)
     );
 
-    assign record[i]   = forward_data ? forward_record : read_record;
-    assign coverage[i] = forward ? forward_record[REC_COV_LSB +: 8] : read_record[REC_COV_LSB +: 8];
-    assign present[i]  = |coverage[i];
-    assign match[i]    = present[i] && (forward ? forward_match : read_match);
-    assign nearer[i]   = present[i] && (forward ? forward_nearer : read_nearer);
-  end
-
-  // Counts travel with the records, so only the counts that the set changes are taken inside the loop.
-  logic [3:0] own_count [SLOTS];
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_count
-    assign own_count[i] = forward ? forward_counts[i*4 +: 4] : read_counts[i*4 +: 4];
+    assign record[i]  = forward_data[i] ? forward_record : read_record;
+    assign match[i]   = forward[i] ? forward_match && |forward_record[REC_COV_LSB +: 8]
+                                   : read_match && |read_record[REC_COV_LSB +: 8];
+    assign nearer[i]  = forward[i] ? forward_nearer && |forward_record[REC_COV_LSB +: 8]
+                                   : read_nearer && |read_record[REC_COV_LSB +: 8];
   end
 
   // COVERAGE CASES
-  // Every coverage and count that a record can end with is prepared from the coverage alone, in parallel with
-  // the compares, so that the compares only select among them.
-  logic [7:0] ahead [SLOTS+1];                         // samples of records 0 to k-1
-  logic [7:0] gain [SLOTS+1];                          // set samples that no record ahead of k holds
+  // Every coverage and count that a record can end with is prepared from the coverage alone, once for each
+  // source and in parallel with the compares. The forward select then comes after the popcounts.
+  logic [7:0] source_coverage [2][SLOTS];              // [read, forward][record]
+  logic [3:0] source_count [2][SLOTS];
+  logic [7:0] source_ahead [2][SLOTS+1];               // samples of records 0 to k-1
+  logic [7:0] source_gain [2][SLOTS+1];                // set samples that no record ahead of k holds
+  logic [3:0] source_gain_count [2][SLOTS+1];
+  logic [3:0] source_merged_count [2][SLOTS];
+  logic [7:0] source_behind [2][SLOTS];
+  logic [3:0] source_behind_count [2][SLOTS];
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_source
+    assign source_coverage[0][i] = read_records[i*SHAPE_W + REC_COV_LSB +: 8];
+    assign source_coverage[1][i] = forward_records[i*SHAPE_W + REC_COV_LSB +: 8];
+    assign source_count[0][i]    = read_counts[i*4 +: 4];
+    assign source_count[1][i]    = forward_counts[i*4 +: 4];
+  end
+
+  for (genvar src = 0; src < 2; src++) begin : g_cases
+    assign source_ahead[src][0] = '0;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_ahead
+      assign source_ahead[src][i+1] = source_ahead[src][i] | source_coverage[src][i];
+    end
+
+    for (genvar k = 0; k <= SLOTS; k++) begin : g_gain
+      assign source_gain[src][k]       = set_coverage & ~source_ahead[src][k];
+      assign source_gain_count[src][k] = popcount(source_gain[src][k]);
+    end
+
+    // The merged record gains exactly the set samples that no record up to and including it holds.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_record
+      assign source_merged_count[src][i] = source_count[src][i] + source_gain_count[src][i+1];
+      assign source_behind[src][i]       = source_coverage[src][i] & ~set_coverage;
+      assign source_behind_count[src][i] = popcount(source_behind[src][i]);
+    end
+  end
+
+  logic [7:0] coverage [SLOTS];
+  logic [SLOTS-1:0] present;
+  logic [3:0] own_count [SLOTS];
+  logic [7:0] gain [SLOTS+1];
   logic [3:0] gain_count [SLOTS+1];
   logic [7:0] merged_coverage [SLOTS];
   logic [7:0] behind_coverage [SLOTS];
   logic [3:0] merged_count [SLOTS];
   logic [3:0] behind_count [SLOTS];
 
-  assign ahead[0] = '0;
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_ahead
-    assign ahead[i+1] = ahead[i] | coverage[i];
+  for (genvar k = 0; k <= SLOTS; k++) begin : g_gain_select
+    assign gain[k]       = forward[SLOTS] ? source_gain[1][k] : source_gain[0][k];
+    assign gain_count[k] = forward[SLOTS] ? source_gain_count[1][k] : source_gain_count[0][k];
   end
 
-  for (genvar k = 0; k <= SLOTS; k++) begin : g_gain
-    assign gain[k]       = set_coverage & ~ahead[k];
-    assign gain_count[k] = popcount(gain[k]);
-  end
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_cases
+  for (genvar i = 0; i < SLOTS; i++) begin : g_case_select
+    assign coverage[i]        = forward[i] ? source_coverage[1][i] : source_coverage[0][i];
+    assign present[i]         = |coverage[i];
+    assign own_count[i]       = forward[i] ? source_count[1][i] : source_count[0][i];
     assign merged_coverage[i] = coverage[i] | gain[i];
-    assign behind_coverage[i] = coverage[i] & ~set_coverage;
-    assign merged_count[i]    = popcount(merged_coverage[i]);
-    assign behind_count[i]    = popcount(behind_coverage[i]);
+    assign behind_coverage[i] = forward[i] ? source_behind[1][i] : source_behind[0][i];
+    assign merged_count[i]    = forward[i] ? source_merged_count[1][i] : source_merged_count[0][i];
+    assign behind_count[i]    = forward[i] ? source_behind_count[1][i] : source_behind_count[0][i];
   end
 
   // MATCH OR INSERT POSITION

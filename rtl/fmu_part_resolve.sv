@@ -9,6 +9,7 @@ module fmu_part_resolve
   input  logic                              load_color,
   input  logic [COLOR_W-1:0]                clear_color,      // pin
   input  logic [SURFACE_SLOTS*RECORD_W-1:0] records,          // empty slots with zero coverage
+  input  logic [SURFACE_SLOTS*4-1:0]        counts,           // sample count of each record
   output logic [PIXEL_W-1:0]                step_pixel,
   output logic [COLOR_W-1:0]                color
 );
@@ -45,8 +46,6 @@ module fmu_part_resolve
   // Empty slots hold colours that were never written, so their terms are left out rather than multiplied by zero.
   logic [7:0]  covered;
   logic [3:0]  uncovered_count;
-  logic [10:0] sum [4];
-  logic [10:0] sum_q [4];
 
   always_comb begin
     covered = '0;
@@ -61,7 +60,7 @@ module fmu_part_resolve
   logic [10:0] clear_part [4];
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_count
-    assign record_count[i] = popcount(records[i*RECORD_W + REC_COV_LSB +: 8]);
+    assign record_count[i] = counts[i*4 +: 4];
   end
 
   logic [10:0] record_part [SLOTS][4];
@@ -75,27 +74,47 @@ module fmu_part_resolve
     end
   end
 
+  // The sum is split in two halves and finished in the output stage, which otherwise holds only a register.
+  logic [10:0] near_sum [4];
+  logic [10:0] far_sum [4];
+  logic [10:0] near_sum_q [4];
+  logic [10:0] far_sum_q [4];
+
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       clear_part[channel] = 11'(clear_color_q[channel*8 +: 8]) * 11'(uncovered_count);
-      sum[channel] = clear_part[channel];
+      near_sum[channel] = clear_part[channel];
+      far_sum[channel] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        sum[channel] = sum[channel] + record_part[i][channel];
+        if (i < SLOTS / 2) begin
+          near_sum[channel] = near_sum[channel] + record_part[i][channel];
+        end else begin
+          far_sum[channel] = far_sum[channel] + record_part[i][channel];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_sum) begin
-      sum_q <= sum;
+      near_sum_q <= near_sum;
+      far_sum_q  <= far_sum;
     end
   end
 
   // OUTPUT COLOUR
+  logic [10:0] sum [4];
+
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      sum[channel] = near_sum_q[channel] + far_sum_q[channel];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_color) begin
       for (int channel = 0; channel < 4; channel++) begin
-        color[channel*8 +: 8] <= sum_q[channel][10:3];
+        color[channel*8 +: 8] <= sum[channel][10:3];
       end
     end
   end
