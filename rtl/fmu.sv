@@ -33,6 +33,8 @@ module fmu
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int LANE_COPIES = 4;   // drivers of each lane's intake entry select
+
   // CLOCKS AND RESETS
   logic core_sync_n;
   logic core_rst_n;
@@ -56,6 +58,7 @@ module fmu
 
   // SEQUENCER
   logic accept;
+  logic accept_next;
   logic sequence_on;
   logic resolving;
   logic flush_busy;
@@ -75,7 +78,8 @@ module fmu
   logic [1:0][LANES-1:0]                 granted;
   logic [PARTITIONS-1:0][LANES-1:0]      grant_lane;
   logic [PARTITIONS-1:0]                 grant_valid;
-  logic [LANES-1:0]                      lane_entry;
+  logic [PARTITIONS-1:0]                 early_valid;
+  logic [LANES-1:0][LANE_COPIES-1:0]     lane_entry;
   logic [PARTITIONS-1:0]                 ss_valid;
   logic [PARTITIONS-1:0][SET_W-1:0]      ss_data;
   logic                                  out_valid_q;
@@ -156,6 +160,7 @@ module fmu
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
     .accept        (accept),
+    .accept_next   (accept_next),
     .sequence_on   (sequence_on),
     .resolving     (resolving),
     .flush_busy    (flush_busy),
@@ -186,24 +191,27 @@ module fmu
 
   // INTAKE AND ARBITER
   fmu_intake u_intake (
-    .clk        (intake_clk),
-    .rst_n      (core_rst_n),
-    .accept     (accept),
-    .in_valid   (in_valid),
-    .in_data    (in_data),
-    .ready      (intake_ready),
-    .granted    (granted),
-    .request    (request),
-    .head       (head),
-    .entry_data (entry_data),
-    .empty      (intake_empty)
+    .clk         (intake_clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .accept_next (accept_next),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .ready       (intake_ready),
+    .granted     (granted),
+    .request     (request),
+    .head        (head),
+    .entry_data  (entry_data),
+    .empty       (intake_empty)
   );
 
-  // The core synchronizer holds in_ready low from the first moment of a reset, and the
-  // registered reset holds it for the one cycle in which the intake is still in reset.
-  assign in_ready = intake_ready & core_sync_n & core_rst_n;
+  // The core synchronizer holds in_ready low from the first moment of a reset. The ready flop
+  // itself is reset by the registered reset, so it rises only once the intake is running.
+  assign in_ready = intake_ready & core_sync_n;
 
-  fmu_arbiter u_arbiter (
+  fmu_arbiter #(
+    .LANE_COPIES (LANE_COPIES)
+  ) u_arbiter (
     .clk         (intake_clk),
     .rst_n       (core_rst_n),
     .request     (request),
@@ -211,13 +219,17 @@ module fmu
     .granted     (granted),
     .grant_lane  (grant_lane),
     .grant_valid (grant_valid),
+    .early_valid (early_valid),
     .lane_entry  (lane_entry)
   );
 
   // CROSSBAR AND TRANSPORT
-  fmu_crossbar u_crossbar (
+  fmu_crossbar #(
+    .LANE_COPIES (LANE_COPIES)
+  ) u_crossbar (
     .part_clk    (part_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .entry_data  (entry_data),
     .lane_entry  (lane_entry),
     .grant_lane  (grant_lane),
@@ -254,7 +266,7 @@ module fmu
     fmu_part u_part (
       .clk_core        (part_clk[p]),
       .rst_n           (core_rst_n),
-      .ss_early_valid  (grant_valid[p]),
+      .ss_early_valid  (early_valid[p]),
       .ss_valid        (ss_valid[p]),
       .ss_data         (ss_data[p]),
       .rs_step         (rs_step),
@@ -278,6 +290,7 @@ module fmu
   fmu_collect u_collect (
     .clk         (collect_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .rs_valid    (part_rs_valid),
     .rs_data     (part_rs_data),
     .step_issue  (step_issue),
@@ -288,7 +301,7 @@ module fmu
     .empty       (collect_empty)
   );
 
-  assign out_valid = out_valid_q & core_sync_n & core_rst_n;
+  assign out_valid = out_valid_q & core_sync_n;
 
   // TOP SCAN CHAINS
   // The top's own chains are stitched in the layout, so their outputs are tied off here.

@@ -21,6 +21,7 @@ module fmu_activity
   // merge pipeline, so that busy only matters for longer work.
   localparam int HOLD_CYCLES = 7;
 
+  logic                       settings_q;
   logic [PARTITIONS-1:0]      busy_q;
   logic [PARTITIONS-1:0]      hold_q;
   logic [PARTITIONS-1:0][2:0] count_q;
@@ -40,12 +41,22 @@ module fmu_activity
 
   // HOLD AFTER GRANTS, SETTINGS AND RESET
   // The count resets to its full value, so every branch also runs for the whole reset and
-  // seven edges after it, which lets the partitions register the release.
+  // seven edges after it, which lets the partitions register the release. A settings write
+  // is registered here first, since it comes from the register decode and reaches all eight
+  // counts. The partitions then take the new settings an edge later, which is harmless.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_q <= 1'b0;
+    end else begin
+      settings_q <= settings_write;
+    end
+  end
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_hold
     logic [2:0] count_d;
 
     always_comb begin
-      if (grant_valid[p] || settings_write) begin
+      if (grant_valid[p] || settings_q) begin
         count_d = 3'(HOLD_CYCLES);
       end else if (count_q[p] != '0) begin
         count_d = count_q[p] - 3'd1;

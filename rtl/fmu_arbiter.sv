@@ -1,6 +1,9 @@
 // Grant register: each partition takes one lane a cycle, oldest beat first, lowest lane first.
 module fmu_arbiter
   import fmu_pkg::*;
+#(
+  parameter int LANE_COPIES = 4
+)
 (
   input  logic                                  clk,           // intake branch
   input  logic                                  rst_n,
@@ -9,7 +12,8 @@ module fmu_arbiter
   output logic [1:0][LANES-1:0]                 granted,       // this cycle, to the intake
   output logic [PARTITIONS-1:0][LANES-1:0]      grant_lane,    // one-hot lane of each partition
   output logic [PARTITIONS-1:0]                 grant_valid,
-  output logic [LANES-1:0]                      lane_entry     // intake entry that each lane carries
+  output logic [PARTITIONS-1:0]                 early_valid,   // copy of grant_valid for the partition pins
+  output logic [LANES-1:0][LANE_COPIES-1:0]     lane_entry     // intake entry that each lane carries
 );
 
   logic [LANES-1:0][PARTITIONS-1:0] older;
@@ -79,18 +83,25 @@ module fmu_arbiter
     assign grant_d[p] = older_pick[p] | newer_pick[p];
   end
 
+  // The early valid has a flop of its own, so that the wire to the partition pin does not
+  // share a driver with the 128 transport enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_lane  <= '0;
       grant_valid <= '0;
+      early_valid <= '0;
       lane_entry  <= '0;
     end else begin
       grant_lane <= grant_d;
       for (int p = 0; p < PARTITIONS; p++) begin
         grant_valid[p] <= |grant_d[p];
+        early_valid[p] <= |grant_d[p];
       end
+      // A lane that the older beat leaves unused is taken from the newer entry, granted or
+      // not, so the select waits only for the older beat's picks. Each copy drives a quarter
+      // of the lane.
       for (int l = 0; l < LANES; l++) begin
-        lane_entry[l] <= newer_used[l] ? ~head : head;
+        lane_entry[l] <= {LANE_COPIES{older_used[l] ? head : ~head}};
       end
     end
   end

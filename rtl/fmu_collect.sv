@@ -4,6 +4,7 @@ module fmu_collect
 (
   input  logic                               clk,           // collection branch
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic [PARTITIONS-1:0]              rs_valid,      // partition pins
   input  logic [PARTITIONS-1:0][COLOR_W-1:0] rs_data,
   input  logic                               step_issue,    // a step leaves at the next edge
@@ -20,23 +21,26 @@ module fmu_collect
   // so a step every cycle needs RS_LATENCY+4 credits. One of them is the output register.
   localparam int CAPACITY = RS_LATENCY + 4;
   localparam int DEPTH    = CAPACITY - 1;
-  localparam int PTR_W    = $clog2(DEPTH);
   localparam int FILL_W   = $clog2(CAPACITY + 1);
 
-  logic                               result_valid_q;   // partitions run in lockstep
-  logic [PARTITIONS-1:0][COLOR_W-1:0] result_q;
-  logic [LANES*COLOR_W-1:0]           beat;
-  logic [LANES*COLOR_W-1:0]           next_beat;
-  logic [LANES*COLOR_W-1:0]           memory [DEPTH];
-  logic [PTR_W-1:0]                   write_ptr;
-  logic [PTR_W-1:0]                   read_ptr;
-  logic [FILL_W-1:0]                  fill_q;
-  logic [FILL_W-1:0]                  credits_q;
-  logic                               push;
-  logic                               pop;
-  logic                               load_out;
-  logic                               from_memory;
-  logic                               to_memory;
+  logic                                result_valid_q;   // partitions run in lockstep
+  logic [PARTITIONS-1:0][COLOR_W-1:0]  result_q;
+  logic [LANES*COLOR_W-1:0]            beat;
+  logic [DEPTH-1:0][LANES*COLOR_W-1:0] memory;
+  logic [LANES*COLOR_W-1:0]            oldest;           // the memory's oldest beat
+  logic [LANES*COLOR_W-1:0]            next_beat;
+  logic [DEPTH-1:0]                    write_sel;        // one-hot
+  logic [DEPTH-1:0]                    read_sel;         // one-hot
+  logic [FILL_W-1:0]                   fill_q;
+  logic [FILL_W-1:0]                   fill_d;
+  logic                                held_q;           // the memory holds a beat
+  logic [FILL_W-1:0]                   credits_q;
+  logic                                push;
+  logic                                pop;
+  logic                                load_out;
+  logic                                advance;
+  logic [DEPTH-1:0]                    entry_clk;
+  logic                                out_clk;
 
   // PARTITION RESULTS
   always_ff @(posedge clk) begin
@@ -59,34 +63,58 @@ module fmu_collect
   assign push = result_valid_q;
 
   // FIFO CONTROL
-  assign pop         = out_valid_q & out_ready;
-  assign load_out    = !out_valid_q | pop;
-  assign from_memory = load_out & (fill_q != '0);
-  assign to_memory   = push & !(load_out & (fill_q == '0));
+  // Every result is written into the memory, also one that goes straight on to the output
+  // register, so the memory's write enables come from flops alone. out_ready reaches only the
+  // output register's clock gate, the read pointer, the fill count and the credits.
+  assign pop      = out_valid_q & out_ready;
+  assign load_out = !out_valid_q | out_ready;
+  assign advance  = load_out & (held_q | push);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill_q    <= '0;
-    end else begin
-      if (to_memory) begin
-        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      end
-      if (from_memory) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      end
-      if (to_memory && !from_memory) begin
-        fill_q <= fill_q + 1'b1;
-      end else if (from_memory && !to_memory) begin
-        fill_q <= fill_q - 1'b1;
-      end
+  always_comb begin
+    fill_d = fill_q;
+    if (push && !advance) begin
+      fill_d = fill_q + 1'b1;
+    end else if (advance && !push) begin
+      fill_d = fill_q - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_memory) begin
-      memory[write_ptr] <= beat;
+    if (!rst_n) begin
+      write_sel <= DEPTH'(1);
+      read_sel  <= DEPTH'(1);
+      fill_q    <= '0;
+      held_q    <= 1'b0;
+    end else begin
+      if (push) begin
+        write_sel <= {write_sel[DEPTH-2:0], write_sel[DEPTH-1]};
+      end
+      if (advance) begin
+        read_sel <= {read_sel[DEPTH-2:0], read_sel[DEPTH-1]};
+      end
+      fill_q <= fill_d;
+      held_q <= fill_d != '0;
+    end
+  end
+
+  // MEMORY
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    fmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & write_sel[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      memory[i] <= beat;
+    end
+  end
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest = oldest | ({(LANES*COLOR_W){read_sel[i]}} & memory[i]);
     end
   end
 
@@ -95,17 +123,23 @@ module fmu_collect
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else if (load_out) begin
-      out_valid_q <= from_memory | push;
+      out_valid_q <= held_q | push;
     end
   end
 
-  // The next beat is chosen from flops alone, so that out_ready only drives the load enable.
-  assign next_beat = (fill_q != '0) ? memory[read_ptr] : beat;
+  // The next beat is chosen from flops alone. out_ready drives only the enable of this clock
+  // gate, which keeps it off the 256 data flops and their wires.
+  assign next_beat = held_q ? oldest : beat;
 
-  always_ff @(posedge clk) begin
-    if (load_out) begin
-      out_data_q <= next_beat;
-    end
+  fmu_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (load_out),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= next_beat;
   end
 
   // CREDITS
@@ -126,6 +160,7 @@ module fmu_collect
 
   // CHECKS
   a_lockstep:  assert property (@(posedge clk) disable iff (!rst_n) (rs_valid == '0) || (rs_valid == '1));
-  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !to_memory || from_memory || (fill_q < FILL_W'(DEPTH)));
+  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !push || advance || (fill_q < FILL_W'(DEPTH)));
+  a_held:       assert property (@(posedge clk) disable iff (!rst_n) held_q == (fill_q != '0));
 
 endmodule

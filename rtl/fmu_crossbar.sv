@@ -1,11 +1,15 @@
 // Crossbar from the intake lanes to the transport register of each partition.
 module fmu_crossbar
   import fmu_pkg::*;
+#(
+  parameter int LANE_COPIES = 4                             // drivers of each lane's entry select
+)
 (
   input  logic [PARTITIONS-1:0]             part_clk,      // partition branches
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic [1:0][LANES*SET_W-1:0]       entry_data,
-  input  logic [LANES-1:0]                  lane_entry,
+  input  logic [LANES-1:0][LANE_COPIES-1:0] lane_entry,    // one copy for each quarter of a lane
   input  logic [PARTITIONS-1:0][LANES-1:0]  grant_lane,
   input  logic [PARTITIONS-1:0]             grant_valid,
   output logic [PARTITIONS-1:0]             ss_valid,
@@ -18,13 +22,19 @@ module fmu_crossbar
     return index[1];
   endfunction
 
+  localparam int COPY_W = SET_W / LANE_COPIES;
+
   logic [LANES-1:0][SET_W-1:0]      lane_data;
   logic [PARTITIONS-1:0][SET_W-1:0] crossing;   // pre-selected in the other half
   logic [PARTITIONS-1:0][SET_W-1:0] local_data;
+  logic [PARTITIONS-1:0]            transport_clk;
 
   // LANE ENTRY SELECT
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_data[l] = lane_entry[l] ? entry_data[1][l*SET_W +: SET_W] : entry_data[0][l*SET_W +: SET_W];
+    for (genvar c = 0; c < LANE_COPIES; c++) begin : g_copy
+      localparam int LSB = l * SET_W + c * COPY_W;
+      assign lane_data[l][c*COPY_W +: COPY_W] = lane_entry[l][c] ? entry_data[1][LSB +: COPY_W] : entry_data[0][LSB +: COPY_W];
+    end
   end
 
   // HALF PRE-SELECT
@@ -54,10 +64,16 @@ module fmu_crossbar
       end
     end
 
-    always_ff @(posedge part_clk[p]) begin
-      if (grant_valid[p]) begin
-        ss_data[p] <= local_data[p] | crossing[p];
-      end
+    // The data is clocked only when granted, so the end of the crossbar path has no enable mux.
+    fmu_clock_gate u_gate (
+      .clk         (part_clk[p]),
+      .enable      (grant_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (transport_clk[p])
+    );
+
+    always_ff @(posedge transport_clk[p]) begin
+      ss_data[p] <= local_data[p] | crossing[p];
     end
   end
 

@@ -1,13 +1,14 @@
-// Two-entry intake buffer with the partition decode of every lane.
+// Two-entry intake buffer with the partition of every lane.
 module fmu_intake
   import fmu_pkg::*;
 (
   input  logic                                  clk,          // intake branch
   input  logic                                  rst_n,
-  input  logic                                  accept,       // no flush or BIST in progress
+  input  logic                                  scan_en,
+  input  logic                                  accept_next,  // no flush or BIST after the next edge
   input  logic                                  in_valid,
   input  logic [LANES*SET_W-1:0]                in_data,
-  output logic                                  ready,
+  output logic                                  ready,        // a flop, reset low
   input  logic [1:0][LANES-1:0]                 granted,      // lanes granted this cycle, per entry
   output logic [1:0][LANES-1:0][PARTITIONS-1:0] request,      // pending lanes, one-hot partition
   output logic                                  head,         // entry of the older beat
@@ -15,59 +16,56 @@ module fmu_intake
   output logic                                  empty
 );
 
-  logic [1:0]                            free;
-  logic                                  target;
-  logic                                  write;
-  logic [LANES-1:0][PARTITIONS-1:0]      decoded;
-  logic [1:0][LANES-1:0][PARTITIONS-1:0] request_d;
-  logic                                  older_left;
-  logic                                  newer_left;
-  logic                                  ready_q;        // an entry is free
-  logic [1:0]                            crowded;        // a partition holds two lanes
-  logic [1:0]                            leading;
-  logic [1:0]                            empties;
-  logic [1:0][LANES-1:0]                 pending;
+  logic [1:0]                 free;
+  logic                       target;
+  logic                       write;
+  logic [LANES-1:0]           pixel;
+  logic [1:0][LANES-1:0]      pending;       // lane carried a pixel not granted before the last edge
+  logic [1:0][LANES-1:0]      granted_q;     // lanes granted at the last edge
+  logic [1:0][LANES-1:0]      live;          // lane carries a pixel not yet granted
+  logic [1:0][LANES-1:0]      pending_d;
+  logic [1:0][LANES-1:0][2:0] part_q;        // partition of each lane
+  logic [1:0]                 entry_clk;
+  logic                       older_left;
+  logic                       newer_left;
+  logic                       ready_q;
+  logic [1:0]                 crowded;       // a partition holds two lanes
+  logic [1:0]                 leading;
+  logic [1:0]                 empties;
 
   // FREE ENTRIES
   // An entry is free once every lane that carries a pixel has been granted. Its data is read
   // by the crossbar at the edge after the last grant, which is the first edge that can
   // overwrite it.
-  assign free[0] = ~|request[0];
-  assign free[1] = ~|request[1];
+  assign free[0] = ~|live[0];
+  assign free[1] = ~|live[1];
   assign empty   = free[0] & free[1];
-  assign ready   = accept & ready_q;
+  assign ready   = ready_q;
   assign target  = free[head] ? head : ~head;
-  assign write   = in_valid & ready;
+  assign write   = in_valid & ready_q;
 
-  // LANE DECODE
-  for (genvar l = 0; l < LANES; l++) begin : g_decode
-    logic       pixel;
-    logic [2:0] part;
-
-    assign pixel = |in_data[l*SET_W+COV_LSB +: 8];
-    assign part  = in_data[l*SET_W+ADDR_LSB +: 3];
-
-    always_comb begin
-      decoded[l] = '0;
-      decoded[l][part] = pixel;
-    end
+  // PIXELS OF THE OFFERED BEAT
+  for (genvar l = 0; l < LANES; l++) begin : g_pixel
+    assign pixel[l] = |in_data[l*SET_W+COV_LSB +: 8];
   end
 
   // REQUESTS
-  for (genvar e = 0; e < 2; e++) begin : g_pending
+  // The grants of a cycle are registered and taken off the pending flags one cycle later, so
+  // that the arbiter's result ends at a flop and not in the pending update.
+  assign live = pending & ~granted_q;
+
+  for (genvar e = 0; e < 2; e++) begin : g_request
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign pending[e][l] = |request[e][l];
+      for (genvar p = 0; p < PARTITIONS; p++) begin : g_part
+        assign request[e][l][p] = live[e][l] & (part_q[e][l] == 3'(p));
+      end
     end
   end
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int l = 0; l < LANES; l++) begin
-        request_d[e][l] = granted[e][l] ? '0 : request[e][l];
-      end
-    end
+    pending_d = live;
     if (write) begin
-      request_d[target] = decoded;
+      pending_d[target] = pixel;
     end
   end
 
@@ -98,14 +96,18 @@ module fmu_intake
   assign older_left  = !free[head] & crowded[head];
   assign newer_left  = !free[~head];
 
+  // The ready flop resets low and takes the sequencer's next state, so that in_ready needs
+  // only the synchronizer output beside it and no logic between this flop and the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request <= '0;
-      head    <= 1'b0;
-      ready_q <= 1'b1;
+      pending   <= '0;
+      granted_q <= '0;
+      head      <= 1'b0;
+      ready_q   <= 1'b0;
     end else begin
-      request <= request_d;
-      ready_q <= (empties[0] & !(write & !target)) | (empties[1] & !(write & target));
+      pending   <= pending_d;
+      granted_q <= granted;
+      ready_q <= accept_next & ((empties[0] & !(write & !target)) | (empties[1] & !(write & target)));
       if (!older_left && newer_left) begin
         head <= ~head;
       end
@@ -113,10 +115,24 @@ module fmu_intake
   end
 
   // DATA
+  // Each entry has its own clock gate, opened by a write. in_valid then drives two gate
+  // enables and the pending flags, and in_data goes into plain flops with no enable.
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write && target == e[0]) begin
-        entry_data[e] <= in_data;
+    fmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write & (target == e[0])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_data[e] <= in_data;
+    end
+
+    // A copy of the address bits, placed beside the arbiter rather than at the pins
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      always_ff @(posedge entry_clk[e]) begin
+        part_q[e][l] <= in_data[l*SET_W+ADDR_LSB +: 3];
       end
     end
   end
@@ -124,9 +140,9 @@ module fmu_intake
   // CHECKS
   a_write_free: assert property (@(posedge clk) disable iff (!rst_n) !write || free[target]);
   a_empties_known: assert property (@(posedge clk) disable iff (!rst_n)
-                                    !(empties[0] & !(write & !target)) || (request_d[0] == '0));
+                                    !(empties[0] & !(write & !target)) || ((pending_d[0] & ~granted[0]) == '0));
   a_empties_known1: assert property (@(posedge clk) disable iff (!rst_n)
-                                     !(empties[1] & !(write & target)) || (request_d[1] == '0));
-  a_grant_pending: assert property (@(posedge clk) disable iff (!rst_n) (granted & ~pending) == '0);
+                                     !(empties[1] & !(write & target)) || ((pending_d[1] & ~granted[1]) == '0));
+  a_grant_pending: assert property (@(posedge clk) disable iff (!rst_n) (granted & ~live) == '0);
 
 endmodule

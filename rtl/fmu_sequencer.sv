@@ -14,6 +14,7 @@ module fmu_sequencer
   input  logic [PARTITIONS-1:0] bist_fail,
 
   output logic                  accept,          // the intake may take beats
+  output logic                  accept_next,     // accept after the next edge
   output logic                  sequence_on,     // resolve or BIST run, all partitions clocked
   output logic                  resolving,
   output logic                  flush_busy,
@@ -26,6 +27,7 @@ module fmu_sequencer
 );
 
   logic                  idle_q;
+  logic                  idle_d;
   logic                  flush_drain_q;
   logic                  resolve_q;
   logic                  bist_drain_q;
@@ -42,6 +44,16 @@ module fmu_sequencer
   assign resolve_end = resolve_q & steps_q[7] & !rs_step & collect_empty;
   assign finished    = cleared_q & bist_done;
 
+  always_comb begin
+    idle_d = idle_q;
+    if (idle_q && (start_flush || start_bist)) begin
+      idle_d = 1'b0;
+    end
+    if (resolve_end || (bist_run_q && (&finished))) begin
+      idle_d = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q        <= 1'b1;
@@ -50,12 +62,11 @@ module fmu_sequencer
       bist_drain_q  <= 1'b0;
       bist_run_q    <= 1'b0;
     end else begin
+      idle_q <= idle_d;
       if (idle_q && start_flush) begin
-        idle_q        <= 1'b0;
         flush_drain_q <= 1'b1;
       end
       if (idle_q && start_bist) begin
-        idle_q       <= 1'b0;
         bist_drain_q <= 1'b1;
       end
       if (flush_drain_q && drained) begin
@@ -64,7 +75,6 @@ module fmu_sequencer
       end
       if (resolve_end) begin
         resolve_q <= 1'b0;
-        idle_q    <= 1'b1;
       end
       if (bist_drain_q && drained) begin
         bist_drain_q <= 1'b0;
@@ -72,7 +82,6 @@ module fmu_sequencer
       end
       if (bist_run_q && (&finished)) begin
         bist_run_q <= 1'b0;
-        idle_q     <= 1'b1;
       end
     end
   end
@@ -118,6 +127,7 @@ module fmu_sequencer
   // OUTPUTS
   assign step_issue  = issue;
   assign accept      = idle_q;
+  assign accept_next = idle_d;
   assign sequence_on = resolve_q | bist_run_q;
   assign resolving   = resolve_q;
   assign flush_busy  = flush_drain_q | resolve_q;
