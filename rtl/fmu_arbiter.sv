@@ -108,8 +108,8 @@ module fmu_arbiter
 
   // CHECKS
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_check_part
-    a_one_lane: assert property (@(posedge clk) disable iff (!rst_n) (grant_d[p] & (grant_d[p] - 1'b1)) == '0);
+    a_one_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_d[p] & (grant_d[p] - 1'b1)) == '0);
   end
-  a_lane_once: assert property (@(posedge clk) disable iff (!rst_n) (older_used & newer_used) == '0);
+  a_lane_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (older_used & newer_used) == '0);
 
 endmodule

@@ -159,8 +159,8 @@ module fmu_collect
   assign empty  = credits_q == FILL_W'(CAPACITY);
 
   // CHECKS
-  a_lockstep:  assert property (@(posedge clk) disable iff (!rst_n) (rs_valid == '0) || (rs_valid == '1));
-  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !push || advance || (fill_q < FILL_W'(DEPTH)));
-  a_held:       assert property (@(posedge clk) disable iff (!rst_n) held_q == (fill_q != '0));
+  a_lockstep:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rs_valid == '0) || (rs_valid == '1));
+  a_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || advance || (fill_q < FILL_W'(DEPTH)));
+  a_held:       assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_q == (fill_q != '0));
 
 endmodule

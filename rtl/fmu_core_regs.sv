@@ -119,7 +119,7 @@ module fmu_core_regs
   end
 
   // CHECKS
-  a_write_waits: assert property (@(posedge clk) disable iff (!rst_n) !(do_write && sequence_busy));
-  a_one_access:  assert property (@(posedge clk) disable iff (!rst_n) !(perform && done_q));
+  a_write_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(do_write && sequence_busy));
+  a_one_access:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(perform && done_q));
 
 endmodule

@@ -138,11 +138,11 @@ module fmu_intake
   end
 
   // CHECKS
-  a_write_free: assert property (@(posedge clk) disable iff (!rst_n) !write || free[target]);
-  a_empties_known: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write || free[target]);
+  a_empties_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                     !(empties[0] & !(write & !target)) || ((pending_d[0] & ~granted[0]) == '0));
-  a_empties_known1: assert property (@(posedge clk) disable iff (!rst_n)
+  a_empties_known1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !(empties[1] & !(write & target)) || ((pending_d[1] & ~granted[1]) == '0));
-  a_grant_pending: assert property (@(posedge clk) disable iff (!rst_n) (granted & ~live) == '0);
+  a_grant_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (granted & ~live) == '0);
 
 endmodule

@@ -645,10 +645,10 @@ module fmu_part
 
   // MACRO ENABLE CHECKS
   // Each enable must match the access flags of its own stage, which are registered apart from it.
-  read_enable_with_access : assert property (@(posedge clk_core) disable iff (!rst_q)
+  read_enable_with_access : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
     read_enable_q == (p0_valid || rs_issue_q || bist_read_issued));
 
-  write_enable_with_access : assert property (@(posedge clk_core) disable iff (!rst_q)
+  write_enable_with_access : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
     write_enable_q == (p3_valid || bist_write_issued));
 
   // The macro pins give merges priority, so a resolve step or BIST run must find the pipeline empty.
@@ -656,10 +656,10 @@ module fmu_part
 
   assign merge_in_flight = merge_read || p0_valid || rd_valid || p1_valid || p2_valid || p3_valid;
 
-  resolve_when_idle : assert property (@(posedge clk_core) disable iff (!rst_q)
+  resolve_when_idle : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
     !(rs_step_q && (merge_in_flight || bist_running)));
 
-  bist_when_idle : assert property (@(posedge clk_core) disable iff (!rst_q)
+  bist_when_idle : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
     !((bist_start_q || bist_running) && (merge_in_flight || rs_step_q)));
 
 endmodule

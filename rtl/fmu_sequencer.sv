@@ -136,8 +136,8 @@ module fmu_sequencer
   // CHECKS
   assign state_flags = {idle_q, flush_drain_q, resolve_q, bist_drain_q, bist_run_q};
 
-  a_start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start_flush | start_bist) || idle_q);
-  a_one_state:       assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_flush | start_bist) || idle_q);
+  a_one_state:       assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       (state_flags != '0) && ((state_flags & (state_flags - 1'b1)) == '0));
 
 endmodule
