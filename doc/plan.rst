@@ -312,6 +312,9 @@ Clocks are gated at two levels.
 - At the top there is a root gate for each partition branch, enabled while that partition has work (traffic granted,
   busy, resolve, BIST or reset in progress), and one each for the intake and crossbar stages and for the output
   collection.
+- Below those, the top's wide registers are gated by their own writes rather than held by multiplexers: each of the
+  two intake entries, each partition's transport register, each of the nine collection FIFO entries and the output
+  register. That takes the port signals (``in_valid``, ``out_ready``) off wide enables, and the top has 29 gates.
 - In a partition each pipeline stage's registers have a gate enabled by that stage's valid, and the resolve and BIST
   logic have their own.
 - P0's gate must be enabled a cycle before its data arrives. The top sends ``ss_early_valid`` from the grant register,
@@ -454,7 +457,7 @@ die and this section are corrected. The design is not padded to reach a size.
      - 3,117, in 8 chains of 390
    * - top cells, partitions aside
      - 15,000
-     - 26,035 (3,722 um2)
+     - 26,035 (3,722 um2) at the first synthesis, 16,528 (2,938 um2) once the wide registers were gated
    * - top flops
      - at most 6,300 (14 chains of 450)
      - 6,174, in 13 ``clk_core`` chains of about 469 and one ``clk_reg`` chain of 79
@@ -468,9 +471,9 @@ die and this section are corrected. The design is not padded to reach a size.
      - about 215,000
      - about 185,000 after synthesis, 8 x 21,300 + 33,500 after placement with repair buffers (taps aside)
 
-The partition came in 21% under its estimate even at four slots, and the top 74% over. The top's excess is in its
-registers. It has about 6,200 flops (two 1,024-bit intake entries, eight 130-bit transport registers and a nine-beat
-collection FIFO of 256 bits), and each needs its hold multiplexer and, on ASAP7's inverting flops, often an inverter.
+The partition came in 21% under its estimate even at four slots. The top came in 74% over at first, because its
+6,200 flops (two 1,024-bit intake entries, eight 130-bit transport registers and a nine-beat collection FIFO of 256
+bits) each had a hold multiplexer. Gating those registers by their writes took it to 16,528 cells, 10% over.
 The estimates above are corrected to these figures, and nothing was added or removed to approach them.
 
 The partition's outline follows from its synthesized area. The core is (cell area x 1.02 for placement growth + taps +
