@@ -202,7 +202,8 @@ address       name         access reset      bits
 other         none         R      0          reads 0, a write has no effect and is acknowledged
 ============= ============ ====== ========== ============================================================
 
-A write of CTRL with FLUSH at 1 starts a flush. One with BIST_START at 1 and FLUSH at 0 starts a BIST run. With both at
+A write to ID or STATUS, and the CTRL bits above bit 1, have no effect, and the write is acknowledged. A write of
+CTRL with FLUSH at 1 starts a flush. One with BIST_START at 1 and FLUSH at 0 starts a BIST run. With both at
 1 only the flush starts. The acknowledge of a CTRL write comes once the flush or BIST run has started, not when it ends.
 
 Flush
@@ -219,7 +220,7 @@ BIST
 
 A BIST run tests all 48 macros at once with March C- (six elements, ten operations a word). From the cycle in which it
 starts, ``in_ready`` is 0 and STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. The run takes about
-1,300 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
+1,450 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
 partition in which any macro returned a wrong bit, BIST_BUSY falls and ``in_ready`` is released. The run overwrites the
 macros, so the tile is empty afterwards. BIST_DONE and BIST_FAIL are cleared when the next run starts and at a core
 reset.
@@ -253,7 +254,7 @@ both resets must be applied once before either is used alone.
        (the third, where the first edge samples the assertion cleanly). An acknowledge seen before that belongs to an
        access completed before the reset and carries its data.
    * - ``rst_core_n`` released
-     - ``in_ready`` may rise from the third ``clk_core`` edge after the release. A beat offered from the first cycle
+     - ``in_ready`` is 0 at the first three ``clk_core`` edges after the release, and may rise after them. A beat offered from the first cycle
        after the release is either accepted and merged once, or refused.
      - A request still held is served once the core is out of reset, on the registers' reset values. A write that
        was in progress is performed then, so it is never lost.
