@@ -74,10 +74,8 @@ module fmu_arbiter
   end
 
   // GRANTS
-  always_comb begin
-    granted[head]  = older_used;
-    granted[~head] = newer_used;
-  end
+  assign granted[0] = head ? newer_used : older_used;
+  assign granted[1] = head ? older_used : newer_used;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_grant
     assign grant_d[p] = older_pick[p] | newer_pick[p];
