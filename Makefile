@@ -7,12 +7,45 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 export BUILD THREADS PLATFORM
 
-.PHONY: all test clean
+.PHONY: all test bench-part bench-top pictures clean
 
 all: test
 
 include tools/tools.mk
 include flow/flow.mk
 
+# FUNCTION
+# The sign-off command's lock, design, bench and mutant checks on the RTL, one level at a time.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+bench-part:
+	signoff run signoff/fmu_part.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
+
+bench-top:
+	signoff run signoff/fmu.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
+
+# LANDING CHECKS
+# Every step runs, and the summary counts the steps that failed.
+TEST_STEPS ?= bench-part bench-top place-part eq-part early-part place-top early-top check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(BUILD)/*
+
+# RUN RECORD PICTURES
+# Small copies of the layout pictures for runs/ and the README, made from the flow's own pictures.
+PICTURE_WIDTH ?= 640
+
+pictures: place-part place-top
+	@mkdir -p runs/img
+	convert $(BUILD)/fmu_part/place/placed.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_part_placed.png
+	convert $(BUILD)/fmu/place/placed.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_placed.png
+	convert $(BUILD)/fmu/place/congestion.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_congestion.png

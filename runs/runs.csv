@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,record
+2026-12-25-part-synthesis,2026-12-25,3dd1403,fmu_part,synthesis,-43,,,,,2709,19835,2026-12-25-part-synthesis.rst
+2026-12-25-part-place,2026-12-25,0ecd834,fmu_part,detailed placement,23.7,0,,,,3041,20354,2026-12-25-part-place.rst
+2026-12-25-top-place-1,2026-12-25,8e7ef41,fmu,detailed placement,-248.7,-32418,,0,,,33484,2026-12-25-top-place.rst
+2026-12-25-top-place,2026-12-25,0ecd834,fmu,global route,12.0,0,,0,,4191,23051,2026-12-25-top-place.rst
