@@ -3,7 +3,7 @@ FMU design review
 
 Findings R1 to R8 were raised against the first plan, and S1 to S5 against the plan after those fixes. Each was shown
 with a concrete failing case. The fixes are in the FMU plan and the FMU interface, and no target of the specification
-was eased. A row stays open until the run that covers it has passed. The bench runs are named as given to ``+test=``.
+was eased. The status gives the runs that have passed, from commit 0ecd834 on, and what is still open. The bench runs are named as given to ``+test=``.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - high
      - All register-port pins are registered in ``clk_reg`` flops beside the west pins, and crossings run flop to flop.
      - the early sign-off of ``fmu`` (``make early-top``)
-     - open until run
+     - early sign-off of ``fmu`` passed (constrained, exceptions, sdc); routed timing open
    * - R2
      - The core set done for an ID read and ``rst_core_n`` fell 1 ns later. A ``clk_reg`` edge that had already sampled
        done raised ``reg_ack`` about 5 ns later, with the read data cleared, while the core was in reset.
@@ -29,7 +29,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - The core reset is synchronized into ``clk_reg`` and holds ``reg_ack`` low. A request still held is served once
        the core is out of reset.
      - ``reset_core``
-     - open until run
+     - ``reset_core`` passes
    * - R3
      - The synchronizer released at edge n and the intake's reset register at n+1. ``in_ready`` was 1 in that cycle,
        and a beat taken at n+1 was dropped by flops still in reset.
@@ -37,7 +37,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - Each ready is forced low by the synchronizer output during assertion and by the same registered reset stage as
        the logic behind it.
      - ``reset_core``, ``reset_reg``, ``reset_both``
-     - open until run
+     - ``reset_core``, ``reset_reg`` and ``reset_both`` pass
    * - R4
      - Records are read at t+1 and written at t+5, so four distances are stale, and the bypass had sources for three.
        Lanes 0 to 4 of one beat went to partition 0 at pixels 5, 6, 7, 8 and 5. Lane 4 merged against pixel 5 as it
@@ -47,7 +47,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - A source for each distance. d = 4 comes from a copy of the record written on the previous edge, which also
        gives P3 its colour at d = 2 (FMU plan, section Merge pipeline).
      - ``collide`` (d = 1 to 5 against the model)
-     - open until run
+     - ``collide`` passes, in all eight partitions
    * - R5
      - A full pixel held 0x01, 0x06 and 0x38. Set A matched the first record (now 0xC1), and set B, a cycle later,
        lay behind all three with coverage 0xFF. Counts prepared from B's stale read evicted the first record and lost
@@ -56,7 +56,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - The records' sample counts are computed inside the P2 loop from the forwarded coverage, within the loop's
        budget.
      - ``collide``, placed timing of the P2 loop
-     - open until run
+     - ``collide`` passes; the placed P2 loop has +116 ps at the slow corner, routed timing open
    * - R6
      - The strip was sized for about 500 crossing wires. A beat from an odd row sends the four left lanes to right
        partitions and the four right lanes to left ones at full rate, 1,024 data wires (2,048 if each partition mux
@@ -65,13 +65,13 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - Entry select per lane and pre-select per half bring the count to about 1,030. The strip grows to 56 um and
        the die to 486 x 243 um, with 110 x 85 um partitions.
      - the top's first global route, ``workload`` (beats from odd rows at full rate)
-     - open until run
+     - global route after the top's placement had no overflow; detailed routing open
    * - R7
      - With ``SURFACE_SLOTS`` = 4 a fourth insert took a 2-bit count from 3 to 0, and the pixel read as empty.
      - medium
      - The count has $clog2(``SURFACE_SLOTS`` + 1) bits (``COUNT_W``).
      - ``collide`` (fills each slot of a pixel and inserts past it), ``scripts/slots_check.sh``
-     - open until run
+     - ``collide`` and ``scripts/slots_check.sh`` (2 and 4 slots) pass
    * - R8
      - P0's registers are the partition's port registers, gated by their stage's valid. Opening that gate for edge 3
        needed ``ss_valid`` a cycle early, on a path from the top's transport register across the pin into a clock
@@ -79,7 +79,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - medium
      - The top sends ``ss_early_valid`` from the grant register, registered at the partition pin, as P0's gate enable.
      - the early sign-off of ``fmu_part`` (``make early-part``), the quarter-load power figure (planned)
-     - open until run
+     - early sign-off of ``fmu_part`` passed; the quarter-load power figure is open
    * - S1
      - Eviction used sample counts taken before hidden samples were removed. With slots full at z = 10 (0x0F), z = 20
        (0x30) and z = 30 (0xC0), a new set at z = 40 with coverage 0xFF evicted a visible record, though the newcomer
@@ -88,7 +88,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - Evict on the counts of visible samples after the update. A newcomer that owns no visible sample is dropped
        (FMU interface, section Merge, steps 3 to 6).
      - ``collide``
-     - open until run
+     - ``collide`` passes
    * - S2
      - The power grid assumed two bumps in each 50 um square, from a 50 um grid per rail offset by 25 um. That is
        twice the bumps that a 50 um pitch allows.
@@ -96,7 +96,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - One 50 um grid with VDD and VSS in a checkerboard, 25 bumps a rail, and the straps sized from it (FMU plan,
        section Power grid and IR).
      - the IR analysis of the first full sign-off pass, with these bumps as sources (planned)
-     - open until run
+     - bumps written as one checkerboard grid by the top's floorplan; the IR analysis is open
    * - S3
      - The arbiter could grant one lane from both intake entries, while the crossbar carries one. Beat A sent lanes
        0 to 3 and 4 to 7 to partitions 0 to 3, and beat B lanes 4 to 7 to partitions 4 to 7. With A's and B's lanes 4
@@ -104,7 +104,7 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - high
      - A lane of the newer beat is blocked while the same lane of the older beat is granted, and its partition waits.
      - ``collide``
-     - open until run
+     - ``collide`` passes
    * - S4
      - A core reset dropped ``reg_ack`` asynchronously to ``clk_reg``, so a requester could sample it inconsistently and
        hang.
@@ -112,11 +112,11 @@ was eased. A row stays open until the run that covers it has passed. The bench r
      - ``reg_ack`` changes only at ``clk_reg`` edges. The core's done clears and crosses through a synchronizer, the
        core's read data register has no reset, and the minimum core reset covers the delay.
      - ``reset_core``
-     - open until run
+     - ``reset_core`` passes
    * - S5
      - Nothing held ``out_valid`` low at the start of a core reset. From a random power-up state with ``out_valid`` and
        ``out_ready`` at 1, beats were transferred during reset.
      - high
      - ``out_valid`` is forced low by the same reset signals as ``in_ready``.
      - ``reset_core``, ``reset_both``
-     - open until run
+     - ``reset_core`` and ``reset_both`` pass
