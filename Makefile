@@ -13,6 +13,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench and mutant checks on the RTL, one level at a time.

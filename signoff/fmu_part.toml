@@ -3,7 +3,8 @@ design = "designs/fmu_part.json"
 
 [files]
 synth = "build/fmu_part/synth/synth.v"
-def = "build/fmu_part/place/placed.def"
+def = "build/fmu_part/final/final.def"
+gds = "build/fmu_part/final/fmu_part.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

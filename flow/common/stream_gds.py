@@ -1,0 +1,75 @@
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def read_arguments():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="GDS files of the cells")
+    parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def main():
+    arguments = read_arguments()
+
+    # CELL LAYOUTS
+    cell_layouts = []
+    for path in arguments.gds:
+        layout = db.Layout()
+        layout.read(path)
+        cell_layouts.append(layout)
+
+    # DEF WITH THE PLATFORM'S LAYER MAP
+    # LEF paths are given in full, since the technology file's own paths are
+    # taken from the DEF's folder and a miss loses the vias with a warning only.
+    # Every macro is taken from the cell layouts, never drawn from its LEF, so a
+    # cell without a layout comes out empty and is caught below.
+    technology = db.Technology()
+    technology.load(arguments.tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = arguments.lef
+    config.read_lef_with_def = False
+    config.macro_layouts = cell_layouts
+    config.macro_resolution_mode = 2
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    config.produce_blockages = False
+    config.produce_obstructions = False
+
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    top = layout.cell(arguments.top)
+    if top is None:
+        sys.exit(f"the DEF has no cell {arguments.top}")
+
+    # EMPTY CELLS
+    allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
+    empty = []
+    for index in top.each_child_cell():
+        cell = layout.cell(index)
+        if cell.is_empty() or cell.bbox().empty():
+            if allowed is None or not allowed.fullmatch(cell.name):
+                empty.append(cell.name)
+            else:
+                print(f"cell {cell.name} has no layout and stays empty")
+    if empty:
+        sys.exit(f"{len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
+
+    save = db.SaveLayoutOptions()
+    save.select_cell(top.cell_index())
+    layout.write(arguments.out, save)
+    instances = sum(1 for _ in top.each_inst())
+    print(f"wrote {arguments.out}: {instances} instances of {len(list(top.each_child_cell()))} cells")
+
+
+if __name__ == "__main__":
+    main()
