@@ -38,3 +38,13 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["ss_data[0]", "ss_data[1]", "ss_data[2]"]
+reason = "the address bits that select the partition; every set reaching this partition carries its own index there"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port keeps the test interface the same at both levels"
