@@ -3,3 +3,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-part-place,2026-12-25,0ecd834,fmu_part,detailed placement,23.7,0,,,,3041,20354,2026-12-25-part-place.rst
 2026-12-25-top-place-1,2026-12-25,8e7ef41,fmu,detailed placement,-248.7,-32418,,0,,,33484,2026-12-25-top-place.rst
 2026-12-25-top-place,2026-12-25,0ecd834,fmu,global route,12.0,0,,0,,4191,23051,2026-12-25-top-place.rst
+2026-12-25-part-route,2026-12-25,063d174,fmu_part,final (extracted),31.4,0,7.5,4,0,3216,22761,2026-12-25-part-route.rst
