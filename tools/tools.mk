@@ -86,6 +86,12 @@ early-top:
 	signoff run signoff/fmu.toml -j $(THREADS) --early $(or $(wildcard $(BUILD)/fmu/place/placed.def),$(BUILD)/fmu/synth/synth.v)
 
 # SIMULATION
+# Options for the project's own short simulations: a top and its run, timing checks off, a
+# library file of cell models.
+SIM_TOP      = $(SIM) sim --threads $(THREADS) --top
+SIM_NOTIMING = -nospecify
+SIM_LIBRARY  = -v
+
 # Every run of the bench in the design description, on the RTL and the register file model. A
 # bench with no plusargs runs once without any.
 SIM_SEED  ?= 1
