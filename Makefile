@@ -14,6 +14,7 @@ all: test
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include checks/checks.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench and mutant checks on the RTL, one level at a time.

@@ -1,0 +1,7 @@
+create_clock -name clk_core -period 100 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_propagated_clock [all_clocks]
+set_input_delay -clock clk_core 20 [get_ports d]
+set_output_delay -clock clk_core 20 [get_ports q*]
+set_load 10 [all_outputs]
