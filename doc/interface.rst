@@ -220,7 +220,7 @@ BIST
 
 A BIST run tests all 48 macros at once with March C- (six elements, ten operations a word). From the cycle in which it
 starts, ``in_ready`` is 0 and STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. The run takes about
-1,450 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
+1,300 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
 partition in which any macro returned a wrong bit, BIST_BUSY falls and ``in_ready`` is released. The run overwrites the
 macros, so the tile is empty afterwards. BIST_DONE and BIST_FAIL are cleared when the next run starts and at a core
 reset.
