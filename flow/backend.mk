@@ -76,3 +76,71 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 $(PART)/views/fmu_part.lef: $(PART)/views/fmu_part_slow.lib
 
 views-part: $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib) $(PART)/views/fmu_part.lef
+
+# TOP
+# The top goes on from its placement through the same stages. Every top stage
+# reads the partition's abstract and its timing views, one per corner.
+.PHONY: cts-top route-top gds-top views-top
+
+PART_VIEW_FILES = $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
+TOP_SDCS        = $(wildcard constraints/fmu/*.sdc)
+TOP_SCRIPTS     = flow/fmu/settings.tcl flow/fmu/clocks.tcl $(FLOW_COMMON) flow/backend.mk
+
+# The placement stages take the views through the top's settings as well.
+$(foreach stage,floorplan/1_floorplan floorplan/2_scan floorplan/3_taps floorplan/4_grid \
+  place/1_global place/2_stitch place/3_repair place/placed,$(eval $(TOP)/$(stage).stamp: $(PART_VIEW_FILES)))
+
+# $(1) folder, $(2) database, $(3) script, $(4) further inputs
+define top_stage
+$(TOP)/$(1)/$(2).stamp: flow/fmu/$(3).tcl $(TOP_SCRIPTS) $(PART_VIEW_FILES) $(4) FORCE
+	$$(stamp)
+
+$(TOP)/$(1)/$(2).odb: $(TOP)/$(1)/$(2).stamp
+	@echo "fmu: $(3)"
+	@$(BACKEND_ENV) $$(PNR) flow/fmu/$(3).tcl > $(TOP)/$(1)/$(3).log 2>&1 || \
+	  { grep -v '^read ' $(TOP)/$(1)/$(3).log | tail -20; exit 1; }
+endef
+
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+$(eval $(call top_stage,cts,cts,cts,$(TOP)/place/placed.odb $(TOP_SDCS)))
+$(eval $(call top_stage,route,routed,route,$(TOP)/cts/cts.odb $(TOP_SDCS)))
+$(eval $(call top_stage,final,final,finish,$(TOP)/route/routed.odb $(TOP_SDCS)))
+
+$(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/fmu.spef: $(TOP)/final/final.odb
+
+cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/route/routed.odb
+
+# GDS AND PICTURE
+# The partitions are streamed from their own GDS, which brings the register
+# files along as empty cells.
+TOP_LEFS = $(filter-out %/fakeregfile_128x64.lef,$(PART_LEFS)) $(abspath $(PART)/views/fmu_part.lef)
+
+$(TOP)/final/fmu.gds: $(TOP)/final/final.odb $(PART)/final/fmu_part.gds flow/common/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --def $(TOP)/final/final.def --top fmu --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(PART_GDS_INPUTS) $(PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(TOP)/final/stream_gds.log 2>&1 || { tail -20 $(TOP)/final/stream_gds.log; exit 1; }
+	@tail -3 $(TOP)/final/stream_gds.log
+
+$(TOP)/final/final.png: $(TOP)/final/final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final/final.def PICTURE_LEFS="$(PART)/views/fmu_part.lef" PICTURE_OUT=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1 || \
+	  { tail -20 $(@D)/picture.log; exit 1; }
+
+gds-top: $(TOP)/final/fmu.gds $(TOP)/final/final.png
+
+# VIEWS
+# As for the partition, one session a corner, and the abstract from the slow one.
+define top_view
+$(TOP)/views/fmu_$(1).lib: $(TOP)/final/final.odb $(TOP)/final/fmu.spef flow/fmu/views.tcl $(TOP_SCRIPTS) $(PART_VIEW_FILES) $(TOP_SDCS)
+	@mkdir -p $$(@D)
+	@echo "fmu: views, $(1)"
+	@$(BACKEND_ENV) VIEW_CORNER=$(1) $$(PNR) flow/fmu/views.tcl > $(TOP)/views/views_$(1).log 2>&1 || \
+	  { grep -v '^read ' $(TOP)/views/views_$(1).log | tail -20; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+$(TOP)/views/fmu.lef: $(TOP)/views/fmu_slow.lib
+
+views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/fmu_$(corner).lib) $(TOP)/views/fmu.lef

@@ -23,6 +23,12 @@ if {$::sdc_mode eq "func"} {
   set_max_delay 900 -ignore_clock_latency -from $reset_ports -to $clear_pins
   # Same reset inputs: they have no clock, so they have no hold check.
   set_false_path -hold -from $reset_ports -to $clear_pins
+
+  # The core reset also enters clk_reg through a plain two-flop synchronizer, which holds reg_ack
+  # low while the core is in reset. Its data pin gets the same bound.
+  set_max_delay 900 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -clock clk_reg -data_pins]
+  # Same input: asynchronous to clk_reg, so it has no hold check.
+  set_false_path -hold -from [get_ports rst_core_n] -to [all_registers -clock clk_reg -data_pins]
 } else {
   set_input_delay {*}$core_outside -max $shift_budget [get_ports rst_core_n]
   set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]

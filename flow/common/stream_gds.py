@@ -17,6 +17,15 @@ def read_arguments():
     return parser.parse_args()
 
 
+def same_shapes(layout, first, second):
+    if first.bbox() != second.bbox():
+        return False
+    for layer in layout.layer_indexes():
+        if first.shapes(layer).size() != second.shapes(layer).size():
+            return False
+    return first.child_instances() == second.child_instances()
+
+
 def main():
     arguments = read_arguments()
 
@@ -50,6 +59,28 @@ def main():
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"the DEF has no cell {arguments.top}")
+
+    # CELLS TAKEN TWICE
+    # A hardened block's GDS brings its own copies of the standard cells, which
+    # the reader renames (INVx1_ASAP7_75t_R$1). Each copy must match the
+    # platform's cell, and its instances are moved onto that cell.
+    merged = 0
+    for cell in list(layout.each_cell()):
+        match = re.fullmatch(r"(.+)\$[0-9]+", cell.name)
+        original = layout.cell(match.group(1)) if match else None
+        if original is None:
+            continue
+        if not same_shapes(layout, cell, original):
+            sys.exit(f"cell {cell.name} differs from {original.name}")
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == cell.cell_index():
+                    instance.cell_index = original.cell_index()
+        cell.delete()
+        merged += 1
+    if merged:
+        print(f"merged {merged} copies of cells into the platform's cells")
 
     # EMPTY CELLS
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None

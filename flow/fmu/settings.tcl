@@ -2,13 +2,20 @@ set design fmu
 set stage_dir $::env(BUILD)/fmu
 set netlist [env_or TOP_NETLIST $::env(BUILD)/fmu/synth/synth.v]
 set constraints [env_or TOP_SDC constraints/fmu/func.sdc]
+set shift_constraints [file join [file dirname $constraints] shift.sdc]
 
 # LIBRARIES
-# The partition enters as the abstract of its placed layout. It has no timing
-# view yet, so the top places without timing through the partitions.
+# The partition enters as the abstract and timing views of its routed layout.
+# The placement stages read the slow view, and the later stages one view per
+# corner, whose clock tree delay the top's tree is balanced against.
 set partition_master fmu_part
-set macro_lefs [list $::env(BUILD)/fmu_part/place/fmu_part.lef]
-set macro_libs {}
+set partition_views [env_or PART_VIEWS $::env(BUILD)/fmu_part/views]
+set macro_lefs [list $partition_views/fmu_part.lef]
+set partition_libs [dict create]
+foreach corner {slow typical fast} {
+  dict set partition_libs $corner $partition_views/fmu_part_$corner.lib
+}
+set macro_libs [list [dict get $partition_libs slow]]
 
 # FLOORPLAN
 set columns 4
@@ -52,7 +59,9 @@ set scan_aim 450
 set scan_limit 500
 
 # ROUTING
+# Clock nets may take M7, the only layer over the partitions, to reach the back row.
 set signal_layers M2-M7
+set clock_layers M4-M7
 set max_routing_layer M7
 
 # PLACEMENT
