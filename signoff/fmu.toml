@@ -1,9 +1,10 @@
-include = "signoff/fmu.limits.toml"
+include = ["signoff/fmu.limits.toml", "signoff/fmu_bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/fmu/synth/synth.v"
-def = "build/fmu/place/placed.def"
+def = "build/fmu/final/final.def"
+gds = "build/fmu/final/fmu.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -12,6 +13,8 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fmu_part"
 lef = "build/fmu_part/views/fmu_part.lef"
+gds = "build/fmu_part/final/fmu_part.gds"
+lib = { slow = "build/fmu_part/views/fmu_part_slow.lib", typical = "build/fmu_part/views/fmu_part_typical.lib", fast = "build/fmu_part/views/fmu_part_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -59,3 +62,7 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+[[rebuilt]]
+committed = "signoff/fmu_bumps.toml"
+built = "build/fmu/floorplan/bumps.toml"
