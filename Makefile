@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
+include checks/power_scan.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench and mutant checks on the RTL, one level at a time.
