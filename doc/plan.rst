@@ -454,7 +454,7 @@ die and this section are corrected. The design is not padded to reach a size.
      - 19,835 (2,709 um2 of cells), 14,358 at 3 slots
    * - partition flops
      - at most 3,600 (8 chains of 450)
-     - 3,117, in 8 chains of 390
+     - 3,117, and 3,351 after the loop fixes, in 8 chains of 418 and 419
    * - top cells, partitions aside
      - 15,000
      - 26,035 (3,722 um2) at the first synthesis, 16,528 (2,938 um2) once the wide registers were gated
@@ -644,12 +644,21 @@ Power targets
    * - standard-cell power
      - limit
      - measured
+   * - full load (``workload``)
+     -
+     - 130.1 mW
    * - idle, against full load
      - at most 15%
-     - not yet run
+     - 1.1 mW, 0.9%
    * - quarter load, against full load
      - at most 40%
-     - not yet run
+     - 41.0 mW, 31.5%
+
+These first figures are estimates. They come from the routed partitions and the top's placed netlist, which has no
+clock tree yet and only placement estimates of its wires, so the top's clock power is missing and the idle ratio is low.
+The window is the bench's, about 400 core cycles. The register-file model gave 389 mW of macro power at full load, far
+above the 1.5 mW a macro (96 mW for 64) that the IR analysis takes, and the typical-only macro view behind that figure
+has not been looked into.
 
 The ratios are measured by the project's power script from the bench runs ``idle``, ``quarter`` and ``workload`` on the
 final netlists at the typical corner, with macro power excluded. With the gating above, idle traffic clocks little
