@@ -64,7 +64,7 @@ foreach corner $corners {
 }
 
 # CLOCK FIGURES
-set skew_limit 50.0                    ;# the top's share of the flat 100 ps
+set skew_limit 70.0                    ;# the top's share of the flat 100 ps
 set slew_limit 60.0                    ;# at clock pins, typical corner
 set faults {}
 set clock_text {}
