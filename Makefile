@@ -47,8 +47,32 @@ clean:
 # Small copies of the layout pictures for runs/ and the README, made from the flow's own pictures.
 PICTURE_WIDTH ?= 640
 
-pictures: place-part place-top
+pictures: place-part place-top gds-part gds-top
 	@mkdir -p runs/img
 	convert $(BUILD)/fmu_part/place/placed.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_part_placed.png
 	convert $(BUILD)/fmu/place/placed.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_placed.png
 	convert $(BUILD)/fmu/place/congestion.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_congestion.png
+	convert $(BUILD)/fmu_part/final/final.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_part_final.png
+	convert $(BUILD)/fmu/final/final.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_final.png
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the partition and then the top, and
+# the project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power
+
+.PHONY: signoff signoff-part signoff-top
+
+signoff-part: gds-part views-part
+	signoff run signoff/fmu_part.toml -j $(THREADS)
+
+signoff-top: gds-top views-top
+	signoff run signoff/fmu.toml -j $(THREADS)
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	done; \
+	echo "sign-off steps failed: $$failed"; \
+	test $$failed -eq 0
