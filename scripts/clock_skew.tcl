@@ -3,7 +3,8 @@
 # sinks. The arrival of a sink is taken midway between its early and late arrival.
 set skew_clock clk_core
 set skew_limit 100.0                   ;# the specification's skew target through the hierarchy
-set level_budget 50.0                  ;# each level's share of it
+set partition_budget 30.0              ;# the partition's share of it
+set top_budget 70.0                    ;# the top's share of it
 
 set sinks [all_registers -rise_clock $skew_clock -edge_triggered -clock_pins]
 foreach macro $macros {
@@ -74,10 +75,10 @@ set part_skew [lindex $part_worst 0]
 puts $report ""
 puts $report [format {flat spread        %6.1f ps (limit %.0f), earliest %s, latest %s} $flat_skew $skew_limit \
   [lindex [dict get $flat first] 1] [lindex [dict get $flat last] 1]]
-puts $report [format {partition spread   %6.1f ps (budget %.0f), worst in %s} $part_skew $level_budget [lindex $part_worst 1]]
-puts $report [format {top spread         %6.1f ps (budget %.0f), earliest %s, latest %s} $top_skew $level_budget \
+puts $report [format {partition spread   %6.1f ps (budget %.0f), worst in %s} $part_skew $partition_budget [lindex $part_worst 1]]
+puts $report [format {top spread         %6.1f ps (budget %.0f), earliest %s, latest %s} $top_skew $top_budget \
   [lindex [dict get $balance first] 1] [lindex [dict get $balance last] 1]]
-foreach {name value limit} [list flat $flat_skew $skew_limit partition $part_skew $level_budget top $top_skew $level_budget] {
+foreach {name value limit} [list flat $flat_skew $skew_limit partition $part_skew $partition_budget top $top_skew $top_budget] {
   set verdict within
   if {$value > $limit} {
     set verdict over
