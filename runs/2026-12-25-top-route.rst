@@ -35,4 +35,26 @@ chain on the core reset's synchronizer) was built once. The one added flop moved
 74.6 ps at the fast corner, over its share, and the flow stopped before the GDS. It was taken back, and it returns
 with the tree's balance.
 
-The whole sign-off's verdict and figures are in the table below.
+From the whole sign-off (36 minutes on six threads)::
+
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  power        4 of 4 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  OPEN  crossings    6 of 7 items passed
+  FAIL  drc          3 of 4 items passed
+          fail rule/V6.S.1-2-3: 52174 of 'Min. spacing between V6 : 45nm' at (285.62, 38.61) in fmu ...
+  OPEN  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught
+  OPEN  levels       0 of 1 items passed
+  figures: setup_slack_ns=0.029473 hold_slack_ns=0.006626 cell_area_um2=7075.1 power_mw=24.116
+  SIGNOFF FAIL fmu (not signed off): 26 passed; failed: drc; open: mutants, crossings, levels
+
+The crossing failure is the register port's: its ``clk_reg`` flops take their synchronous reset straight from the
+reset synchronizer, whose asynchronous assertion the check traces into their data pins, and the ``clk_reg`` scan
+chain ends on the first stage of the core reset's synchronizer into ``clk_reg``. The DRC markers lie in the grid's M6
+to M7 via arrays. The closing notes' cut pitch was not enough where the top's M7 straps meet the partitions' M6 pins.
+Not yet run on this layout: an ECO stage for the last violations.

@@ -11,8 +11,8 @@ register port.
 ![Routed top: eight partitions in two rows above the crossbar strip](runs/img/fmu_final.png)
 
 **The design is not signed off.** Both levels have been taken to GDS and through the whole sign-off. The partition
-fails only its static IR drop. The top fails its crossing check on the register port's resets and its mutant check,
-and its levels check waits for the partition. The RTL is not frozen.
+fails only its static IR drop. The top fails DRC on via spacing in its M6 to M7 grid, its crossing check on the
+register port's resets and its mutant check, and its levels check waits for the partition. The RTL is not frozen.
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ Paths through the register files rest on their typical-only view and are estimat
 | sustained merge rate | at least 8 sample sets a cycle | | 8.00 | bench `workload` |
 | tile resolve | at most 128 cycles | | 128 | bench `workload` |
 | macro write after the port | at most 9 cycles | | 8 edges, by construction | plan |
-| setup at 1.1 GHz, slow corner | slack >= 0 | +36.4 ps | +30.4 ps, flat +31.9 ps | whole sign-off, `make check-flat-timing` |
-| hold, worst corner | slack >= 0 | +5.9 ps | +7.6 ps, flat +7.5 ps | whole sign-off, `make check-flat-timing` |
+| setup at 1.1 GHz, slow corner | slack >= 0 | +36.4 ps | +29.5 ps, flat +31.9 ps | whole sign-off, `make check-flat-timing` |
+| hold, worst corner | slack >= 0 | +5.9 ps | +6.6 ps, flat +7.5 ps | whole sign-off, `make check-flat-timing` |
 | skew, flat through the hierarchy | within 100 ps | 20.0 ps (share 30 ps) | 54.2 ps (share 70 ps); flat 61.8 ps | `make check-skew` |
 | SLVT share | at most 35% of cells | 6.7% | 16.2% (block 9.0%) | `make check-slvt` |
 | partition utilization | 54% | 53.8% placed | | placement |
@@ -36,7 +36,7 @@ Paths through the register files rest on their typical-only view and are estimat
 | quarter-load power | at most 40% of full load | | 33.4% (48.3 mW) | `make check-power` |
 | static IR drop at full load | partition 0.5%, top 1.9% | 0.82% VDD, 0.89% VSS (open) | pass | whole sign-off |
 | scan chains | at most 500 flops | 8 of 418 to 419 | 13 of 469, 1 of 79 | `make check-scan` |
-| DRC and LVS | clean | pass | LVS pass, DRC see runs | whole sign-off |
+| DRC and LVS | clean | pass | LVS pass; DRC 52,174 V6 spacing markers (open) | whole sign-off |
 | size (estimates) | 25,000 and 15,000 cells, about 215,000 in all | 22,761 | 57,351 (block 239,439) | final netlists |
 
 `SURFACE_SLOTS` is 4 (64 macros), set from the first synthesis to bring the partition nearest its planned size. The top
@@ -77,6 +77,7 @@ views.
 
 Open, each with its figure in signoff/pending:
 
+- the top's DRC: V6 spacing in the grid's via arrays where the M7 straps meet the partitions' M6 pins
 - the partition's static IR drop, 0.82% and 0.89% against its 0.5% share, at the north row of register files
 - the top's crossing check: the register port's flops take their synchronous reset straight from the clk_reg reset
   synchronizer, which the check reads as the raw reset reaching them, and one scan chain ends on the first stage of
