@@ -23,6 +23,7 @@ module fmu_reg_side (
 );
 
   logic reg_rst_n;
+  logic reg_rst_q;                  // registered reset of the clk_reg flops
   logic core_up_n;
   logic done_seen;
   logic ack_q;
@@ -36,6 +37,12 @@ module fmu_reg_side (
     .rst_out_n (reg_rst_n)
   );
 
+  // The flops take their reset from one more register, as the core's logic does, so that the
+  // synchronizer's asynchronous assertion reaches no data pin.
+  always_ff @(posedge clk_reg) begin
+    reg_rst_q <= reg_rst_n;
+  end
+
   // The core reset pin is sampled by a plain two-flop synchronizer, so that the acknowledge
   // only ever changes at a clk_reg edge, even while a core reset is being asserted.
   fmu_sync u_core_sync (
@@ -46,7 +53,7 @@ module fmu_reg_side (
 
   // INPUT REGISTERS
   always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_q) begin
       req_q   <= 1'b0;
       write_q <= 1'b0;
       addr_q  <= '0;
@@ -69,7 +76,7 @@ module fmu_reg_side (
   // ACKNOWLEDGE AND READ DATA
   // The core's read data has been held since done rose, two or more edges ago.
   always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_q) begin
       ack_q   <= 1'b0;
       rdata_q <= '0;
     end else begin

@@ -110,6 +110,12 @@ proc is_first_stage {inst domain} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
+      # An asynchronous input pin, such as a reset that is also synchronized as a level.
+      foreach bterm [$net getBTerms] {
+        if {[lsearch -exact $::asynchronous_inputs [$bterm getName]] >= 0} {
+          return 1
+        }
+      }
       return 0
     }
     set source [$driver getInst]

@@ -66,3 +66,7 @@ set max_routing_layer M7
 
 # PLACEMENT
 set density_margin 0.08
+
+# ASYNCHRONOUS INPUTS
+# Pins that are synchronized as levels, so that no scan chain may end on their first stage.
+set ::asynchronous_inputs {rst_core_n rst_reg_n}

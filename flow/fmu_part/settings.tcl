@@ -52,3 +52,7 @@ set max_routing_layer M6
 set density_margin 0.08                ;# over the cells' share of the free core
 set merge_loop_cells p2_*                  ;# the P2 output registers, which feed back into P2
 set untimed_in_func {scan_out* */SI}     ;# false paths of the functional mode, timed in shift
+
+# ASYNCHRONOUS INPUTS
+# The partition has none: its reset comes registered from the top.
+set ::asynchronous_inputs {}
