@@ -80,7 +80,7 @@ views-part: $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).li
 # TOP
 # The top goes on from its placement through the same stages. Every top stage
 # reads the partition's abstract and its timing views, one per corner.
-.PHONY: cts-top route-top gds-top views-top
+.PHONY: cts-top route-top eco-top gds-top views-top
 
 PART_VIEW_FILES = $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
 TOP_SDCS        = $(wildcard constraints/fmu/*.sdc)
@@ -103,13 +103,15 @@ endef
 
 # CLOCK TREE, ROUTING AND FINAL DATABASE
 $(eval $(call top_stage,cts,cts,cts,$(TOP)/place/placed.odb $(TOP_SDCS)))
-$(eval $(call top_stage,route,routed,route,$(TOP)/cts/cts.odb $(TOP_SDCS)))
-$(eval $(call top_stage,final,final,finish,$(TOP)/route/routed.odb $(TOP_SDCS)))
+$(eval $(call top_stage,route,routed,route,$(TOP)/cts/cts.odb flow/fmu/routing.tcl $(TOP_SDCS)))
+$(eval $(call top_stage,eco,eco,eco,$(TOP)/route/routed.odb flow/fmu/routing.tcl $(TOP_SDCS)))
+$(eval $(call top_stage,final,final,finish,$(TOP)/eco/eco.odb $(TOP_SDCS)))
 
 $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/fmu.spef: $(TOP)/final/final.odb
 
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/routed.odb
+eco-top: $(TOP)/eco/eco.odb
 
 # GDS AND PICTURE
 # The partitions are streamed from their own GDS, which brings the register

@@ -23,7 +23,7 @@ foreach corner $corners {
 }
 set_thread_count $::env(THREADS)
 
-load_stage $stage_dir/route/routed.odb
+load_stage $stage_dir/eco/eco.odb
 set ::clock_tree_built 1
 read_constraints $constraints
 set_layer_parasitics
@@ -64,7 +64,7 @@ foreach corner $corners {
 }
 
 # CLOCK FIGURES
-set skew_limit 70.0                    ;# the top's share of the flat 100 ps
+set skew_limit 50.0                    ;# the top's share of the flat 100 ps
 set slew_limit 60.0                    ;# at clock pins, typical corner
 set faults {}
 set clock_text {}

@@ -13,7 +13,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails run only where the top has rows, in the strip and the channels. M7
-# covers the whole die and carries the rails' current up to M8 and M9.
+# covers the whole die and carries the rails' current up to M8 and M9. The
+# stacks from the rails to M7 end in V6 arrays under the straps, which keep
+# the same cut pitch as those over the partitions.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -21,7 +23,7 @@ add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

@@ -1,0 +1,132 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/setup.tcl
+source $flow/common/checks.tcl
+source $flow/fmu/settings.tcl
+source $flow/fmu/clocks.tcl
+source $flow/fmu/routing.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The route stage repairs once on extracted wires, and the wires of that
+# repair move some paths again by a few picoseconds. This stage takes the
+# routed database, extracts it, and repairs only where setup or hold still
+# fail at a corner of either mode. Cells that were there before a round stay
+# where they are; only new and resized cells are legalized. The touched nets
+# are routed again and the round repeats on the new extraction, at most
+# eco_rounds times. A database that still fails is kept as unmet.odb and the
+# stage stops.
+
+# LIBRARIES BY CORNER
+set corners {slow fast}
+set platform $::env(PLATFORM)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $::env(LIBS_$corner) [list [dict get $partition_libs $corner]]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG* SDF*}
+
+load_stage $stage_dir/route/routed.odb
+
+set_mode func
+set ::clock_tree_built 1
+read_constraints $constraints
+add_shift_scenes $shift_constraints $corners $partition_libs
+set_layer_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set out $stage_dir/eco
+file mkdir $out
+
+set eco_rounds 3
+set eco_setup_margin 10                ;# ps past zero, for the next route's movement
+set eco_hold_margin 5
+
+proc extract_for_eco {out round corners} {
+  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+  write_spef $out/round_$round.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/round_$round.spef
+    read_spef -corner shift_$corner $out/round_$round.spef
+  }
+}
+
+# Placement status of every placed cell, so that the cells of a round can be
+# told from those that were already there.
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+
+set log {}
+for {set round 1} {1} {incr round} {
+  extract_for_eco $out $round $corners
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set line [format "round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
+  puts $line
+  lappend log $line
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+  if {$round > $eco_rounds} {
+    save_stage $out/unmet.odb
+    error "timing still fails after $eco_rounds rounds of ECO: $line"
+  }
+
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set moved [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
+  lappend log "round $round: [llength $locked] cells locked, $moved new, resized or fixed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  check_placement -verbose
+  route_in_detail $out eco_$round
+}
+
+with_output_to_variable text {
+  puts [join $log "\n"]
+  foreach corner $corners {
+    puts "\n$corner corner"
+    report_check_types -scenes $corner -max_delay -min_delay -digits 1
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1
+  report_checks -path_delay min -scenes fast -digits 1
+  report_design_area
+}
+set channel [open $out/eco.rpt w]
+puts $channel $text
+close $channel
+puts $text
+
+save_stage $out/eco.odb
+write_def $out/eco.def
