@@ -323,18 +323,19 @@ Clocks are gated at two levels.
 - Macro read and write enables are raised only in a cycle with an access.
 
 Skew is held to 100 ps over all register and macro clock pins of ``clk_core`` in the flat design, at each corner. We
-share it as 30 ps inside a partition and 70 ps for the top's balance against the partitions' insertion delay. The
-split was 50 and 50 at first. The routed partition's tree came in at 16 to 20 ps at every corner, while the top's tree,
-which spans the die to the back row, first read 50 to 54 ps, so the partition's share was cut to what it reaches with
-margin. The top's share is the spread of its own register clock pins and of each partition's clock pin plus that
-partition's mean insertion delay from its timing view.
+share it as 50 ps inside a partition and 50 ps for the top's balance against the partitions' insertion delay. The top's
+share is the spread of its own register clock pins and of each partition's clock pin plus that partition's mean
+insertion delay from its timing view. The first routed top read 50 to 54 ps, over its share, because its tree was
+balanced on the platform's clock wire estimate of about 51 ohm/um while the tree is routed at about 20; the split was
+then moved to 30 and 70 for one pass. Estimated at M5, as the partition's tree already was, the top's tree came in at
+44 to 47 ps routed, and the split is back at 50 and 50. Both layouts' final stages stop on a skew over their share.
 
 Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
 the slow corner, so a root gate and a stage gate add some 60 to 120 ps before any buffer. The partition keeps its
 insertion delay short and reports it in its timing view, and the top balances its transport and collection registers
 against it. Inside a partition the macro clock pins are ahead of the stage gates, while the P0 and P1 flops are behind
 them. An early macro clock takes time from the address path and gives it to the read path. Both keep margin (about 710
-and 600 ps), but we let the tree builder balance the macro pins with the flops within the 30 ps share and do not rely on
+and 600 ps), but we let the tree builder balance the macro pins with the flops within the partition's share and do not rely on
 the difference.
 
 Port budgets

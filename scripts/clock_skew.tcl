@@ -3,8 +3,8 @@
 # sinks. The arrival of a sink is taken midway between its early and late arrival.
 set skew_clock clk_core
 set skew_limit 100.0                   ;# the specification's skew target through the hierarchy
-set partition_budget 30.0              ;# the partition's share of it
-set top_budget 70.0                    ;# the top's share of it
+set partition_budget 50.0              ;# the partition's share of it
+set top_budget 50.0                    ;# the top's share of it
 
 set sinks [all_registers -rise_clock $skew_clock -edge_triggered -clock_pins]
 foreach macro $macros {

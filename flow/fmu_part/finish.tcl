@@ -131,7 +131,7 @@ proc clock_figures {corner sinks tree_pins} {
 # REPORT
 set sinks [clock_sinks]
 set tree_pins [clock_tree_pins clk_core]
-set skew_limit 30.0                    ;# the partition's share of the flat 100 ps
+set skew_limit 50.0                    ;# the partition's share of the flat 100 ps
 set skew_faults 0
 with_output_to_variable text {
   puts "clock sinks [llength $sinks], clock tree pins [llength $tree_pins]"
