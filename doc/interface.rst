@@ -145,7 +145,7 @@ may name one pixel or one partition.
 Merge
 -----
 
-Each pixel keeps up to ``SURFACE_SLOTS`` (3) surface records, in depth order, nearest first. A record holds the depth,
+Each pixel keeps up to ``SURFACE_SLOTS`` (4 in this build) surface records, in depth order, nearest first. A record holds the depth,
 gradients, primitive ID, coverage and colour of a surface. The coverage of a pixel's records never overlaps, and no stored
 record has zero coverage. After a reset, a flush or a BIST run every pixel has no record.
 
@@ -218,7 +218,7 @@ beat accepted after the last resolved beat belongs to the next tile. With ``out_
 BIST
 ----
 
-A BIST run tests all 48 macros at once with March C- (six elements, ten operations a word). From the cycle in which it
+A BIST run tests all the macros (64 with four slots) at once with March C- (six elements, ten operations a word). From the cycle in which it
 starts, ``in_ready`` is 0 and STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. The run takes about
 1,300 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
 partition in which any macro returned a wrong bit, BIST_BUSY falls and ``in_ready`` is released. The run overwrites the
@@ -264,8 +264,9 @@ both resets must be applied once before either is used alone.
        order is free). The requester must start afresh after the release.
    * - ``rst_reg_n`` released
      - Unaffected.
-     - A request may start in the first ``clk_reg`` cycle after the release. It is served once the register-side
-       synchronizers have left reset, two edges later.
+     - A request may start in the first ``clk_reg`` cycle after the release, or be held through it. The port takes
+       ``reg_req`` from the fourth rising ``clk_reg`` edge after the release on (two synchronizer edges and one
+       registered reset edge), and the acknowledge then comes as many edges later as in steady state.
 
 Where requests meet
 -------------------

@@ -315,6 +315,12 @@ Clocks are gated at two levels.
 - Below those, the top's wide registers are gated by their own writes rather than held by multiplexers: each of the
   two intake entries, each partition's transport register, each of the nine collection FIFO entries and the output
   register. That takes the port signals (``in_valid``, ``out_ready``) off wide enables, and the top has 29 gates.
+- A root gate holds its branch on for seven edges after the partition's last grant, after a write of CLEAR_COLOR
+  or DEPTH_TOL and after the core reset's release, so that the partition takes a grant's whole merge, new settings
+  and the release without waiting on its busy output. Seen from the pins, a branch runs 10 edges after
+  ``rst_core_n`` rises (two synchronizer edges and the registered reset come first) and 7 around a settings write in
+  an idle block, and a write to any other register wakes none. The bench counts these edges at the register files'
+  clock pins, which are ahead of the stage gates (``idle`` and ``regs`` runs).
 - In a partition each pipeline stage's registers have a gate enabled by that stage's valid, and the resolve and BIST
   logic have their own.
 - P0's gate must be enabled a cycle before its data arrives. The top sends ``ss_early_valid`` from the grant register,
