@@ -35,7 +35,7 @@ set tap_reach 14.0
 
 # POWER GRID
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.0}   ;# a strap of each net every 2.7 um: three cross each register file
+set strap_m5 {-width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.0}   ;# a strap of each net every 2.7 um: three cross each register file; the grid aligns the offset
 set strap_m6 {-width 0.288 -spacing 0.6 -pitch 2.7 -offset 1.0}   ;# and every 2.7 um on M6, so that no cell is more than 1.35 um of M5 from one
 
 # SCAN
