@@ -7,7 +7,7 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 export BUILD THREADS PLATFORM
 
-.PHONY: all test bench-part bench-top pictures clean
+.PHONY: ir-maps all test bench-part bench-top pictures clean
 
 all: test
 
@@ -18,8 +18,9 @@ include checks/checks.mk
 include checks/power_scan.mk
 
 # FUNCTION
-# The sign-off command's lock, design, bench and mutant checks on the RTL, one level at a time.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
+# Coverage runs here since the RTL freeze.
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 bench-part:
 	signoff run signoff/fmu_part.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
@@ -54,6 +55,19 @@ pictures: place-part place-top gds-part gds-top
 	convert $(BUILD)/fmu/place/congestion.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_congestion.png
 	convert $(BUILD)/fmu_part/final/final.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_part_final.png
 	convert $(BUILD)/fmu/final/final.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_final.png
+
+# IR MAPS
+# Drawn from the per-node voltages of the last whole sign-off run of each level, against the
+# level's locked limit, by scripts/ir_map.py (blue none, red the limit, white over it, grey no node).
+IR_MAP_ARGS_fmu_part = --limit-pct 0.5 --bin 1 --scale 4
+IR_MAP_ARGS_fmu      = --limit-pct 1.9 --bin 2 --scale 2
+
+ir-maps: runs/img/fmu_part_ir.png runs/img/fmu_ir.png
+
+runs/img/%_ir.png: scripts/ir_map.py FORCE
+	@mkdir -p $(BUILD)/ir_maps runs/img
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/$*/ir --supply 0.7 $(IR_MAP_ARGS_$*) --out $(BUILD)/ir_maps/$*.ppm
+	convert $(BUILD)/ir_maps/$*.ppm $@
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition and then the top, and
