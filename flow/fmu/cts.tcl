@@ -32,11 +32,6 @@ set_mode func
 read_constraints $constraints
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The platform estimates clock wires at about 51 ohm/um, while the tree is
-# routed on M4 to M7 at about 20. Estimated at M5, the tree is balanced on
-# delays closer to the routed ones: the first routed top gained 20 ps of
-# skew over the tree's own estimate.
-set_wire_rc -clock -layer M5
 
 # PORT BUFFERS
 # Setup repair takes out buffers where that gains time, a port's own too, but

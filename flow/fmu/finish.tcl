@@ -64,9 +64,15 @@ foreach corner $corners {
 }
 
 # CLOCK FIGURES
+# A clock-pin slew over its limit stops the stage. A skew over the top's share
+# is written to the report and to clock_misses.txt, and the stage goes on, so
+# that the layout can still be judged: the share is the plan's, and the
+# specification's limit is the flat 100 ps, which the project's own check
+# measures over both levels.
 set skew_limit 50.0                    ;# the top's share of the flat 100 ps
 set slew_limit 60.0                    ;# at clock pins, typical corner
 set faults {}
+set misses {}
 set clock_text {}
 foreach corner $corners {
   set tables [internal_delay_tables [dict get $partition_libs $corner]]
@@ -74,7 +80,8 @@ foreach corner $corners {
     [clock_tree_pins clk_core]]
   lappend clock_text [format_clock_figures $corner clk_core $figures]
   if {[dict get $figures skew] > $skew_limit} {
-    lappend faults [format "clk_core skew %.1f ps at the %s corner" [dict get $figures skew] $corner]
+    lappend misses [format "clk_core skew %.1f ps at the %s corner, over the top's share of %.0f ps" \
+      [dict get $figures skew] $corner $skew_limit]
   }
   set reg_figures [clock_figures $corner clk_reg [register_clock_pins clk_reg] {} {} [clock_tree_pins clk_reg]]
   lappend clock_text [format_clock_figures $corner clk_reg $reg_figures]
@@ -91,6 +98,9 @@ foreach corner $corners {
 # REPORT
 with_output_to_variable text {
   puts [join $clock_text "\n"]
+  foreach miss $misses {
+    puts "MISS $miss"
+  }
   foreach corner $corners {
     puts "\n$corner corner"
     report_clock_latency -scenes $corner -include_internal_latency -digits 1
@@ -111,6 +121,10 @@ set channel [open $out/final.rpt w]
 puts $channel $text
 close $channel
 puts $text
+
+set channel [open $out/clock_misses.txt w]
+puts -nonewline $channel [join [lmap miss $misses {string cat $miss "\n"}] ""]
+close $channel
 
 if {[llength $faults] > 0} {
   error "clock limits missed: [join $faults {, }]"

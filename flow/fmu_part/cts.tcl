@@ -35,14 +35,12 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 buffer_ports -inputs
 
 # CLOCK TREE
-# Clock wires are estimated on M5, since the platform's clock estimate of about
-# 51 ohm/um is nearly three times what M5 gives and makes the tree too deep.
+# The tree builder prices its wires by the layers that they will be routed on.
 # The tree keeps 30 ps of the partition's 50 ps of skew and leaves the rest to
 # routing and the derates. Clock pins may have 60 ps at the typical corner, so
 # the tree aims at 45 ps at the slow corner, where it is built.
 # The register file clock pins stay on the clock net, and the tree builder
 # hangs each on a leaf buffer of the flops' tree, level with the flops.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
