@@ -95,7 +95,10 @@ def main():
     if empty:
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
+    # No time stamps, so that the same layout always streams to the same bytes, and a sign-off
+    # verdict on a GDS holds for a rebuild that changed nothing in it.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)
     instances = sum(1 for _ in top.each_inst())
