@@ -37,8 +37,9 @@ pdngen
 
 # BUMPS
 # One 50 um grid over the die, VDD and VSS alternating as a checkerboard.
-# Each bump feeds the M9 straps of its net under its pad, and those points
-# are written as the sources of the IR analysis.
+# Each bump feeds the M9 straps of its net under its pad, along the pad's
+# whole length: those straps get a feed point every bump_feed_step um within
+# the pad, and the points are written as the sources of the IR analysis.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set columns_of_bumps [expr {int(floor([microns [$die dx]] / $bump_pitch))}]
@@ -70,7 +71,13 @@ for {set row 0} {$row < $rows_of_bumps} {incr row} {
       lassign $strap x1 x2
       set centre [expr {($x1 + $x2) / 2}]
       if {abs($centre - $x) <= $bump_pad / 2} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+        set steps [expr {int(round($bump_pad / $bump_feed_step))}]
+        for {set k 0} {$k <= $steps} {incr k} {
+          set feed_y [expr {$y - $bump_pad / 2 + $k * $bump_feed_step}]
+          if {$feed_y > 0 && $feed_y < [microns [$die dy]]} {
+            dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $feed_y]
+          }
+        }
         set fed 1
       }
     }

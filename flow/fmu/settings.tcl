@@ -44,12 +44,16 @@ set tap_reach 14.0
 # rails reach both nets.
 set rail_width 0.018
 set strap_m7 {-width 0.544 -spacing 1.0 -pitch 10.8 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0}
-set strap_m9 {-width 1.6 -spacing 2.0 -pitch 12.5 -offset 3.0}
+# M8 and M9 carry power only. Each net has a 1.96 um strap (the deck allows 2)
+# every 6 um, 1 um from the other net's (the spacing of wide metal), since the
+# bumps feed the whole block's current into them at 25 points a net.
+set strap_m8 {-width 1.96 -spacing 1.04 -pitch 6.0 -offset 3.0}
+set strap_m9 {-width 1.96 -spacing 1.04 -pitch 6.0 -offset 3.0}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
 set bump_pad 20.0
+set bump_feed_step 2.0                 ;# feed points along each strap under a pad
 
 # SCAN
 set scan_chains 14
