@@ -2,7 +2,7 @@ FMU integration notes
 =====================
 
 The FMU is delivered as one hard block, ``fmu``, of 486 x 243 um in ASAP7. It holds eight copies of the hardened
-partition ``fmu_part`` and 48 fakeregfile_128x64 macros. Signals route on M1 to M7, and M8 and M9 carry power from
+partition ``fmu_part`` and 64 fakeregfile_128x64 macros. Signals route on M1 to M7, and M8 and M9 carry power from
 bumps over the whole block. The function, ports and protocols are given in the FMU interface, and the floorplan and
 budgets are derived in the FMU plan.
 
@@ -104,11 +104,15 @@ Supply and bumps
 The block has one supply, VDD, at 0.7 V typical and 0.63 V at the slow corner, with ground VSS. Bumps are on M9 under
 20 um pads, on one 50 um grid with VDD and VSS in a checkerboard.
 
-- Centres are at x = 25 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to 4) from the lower left corner of the block.
+- Centres are at x = 26.64 + 50i (i = 0 to 9) and y = 25.82 + 50j (j = 0 to 4) um from the lower left corner of the
+  503.28 x 251.64 um block.
 - VDD is where i + j is even and VSS where it is odd, 25 bumps of each.
+- Each pad feeds the block's M9 straps of its net under it (1.96 um straps, one of each net every 6 um).
 
-Full-load power is roughly 150 to 250 mW, an estimate that includes 72 mW for the macros. The static drop inside the
-block is held to 2.4% of the supply at full load, which is 3% at 1.25 times full load, measured from the bumps.
+Full-load power, as the sign-off measures it on the bench's workload, is about 548 mW: 65.4 mW for each partition, of
+which 56 mW is its eight register files (their view's own power plus 1.5 mW each), and 24 mW for the top's cells. The
+static drop inside the block is held to 2.4% of the supply at full load, which is 3% at 1.25 times full load, measured
+from the bumps: 1.9% for the top and 0.5% for a partition.
 
 Scan
 ----

@@ -331,10 +331,14 @@ Clocks are gated at two levels.
 Skew is held to 100 ps over all register and macro clock pins of ``clk_core`` in the flat design, at each corner. We
 share it as 50 ps inside a partition and 50 ps for the top's balance against the partitions' insertion delay. The top's
 share is the spread of its own register clock pins and of each partition's clock pin plus that partition's mean
-insertion delay from its timing view. The first routed top read 50 to 54 ps, over its share, because its tree was
-balanced on the platform's clock wire estimate of about 51 ohm/um while the tree is routed at about 20; the split was
-then moved to 30 and 70 for one pass. Estimated at M5, as the partition's tree already was, the top's tree came in at
-44 to 47 ps routed, and the split is back at 50 and 50. Both layouts' final stages stop on a skew over their share.
+insertion delay from its timing view. The partition's routed tree reads 17 to 22 ps. The top's tree builder reports
+27.5 ps of its own skew and up to 37.6 ps more from routing; it takes no notice of a clock wire estimate
+(``set_wire_rc -clock``), of ``-max_skew``, ``-useful_skew`` or ``-apply_ndr`` here, each of which left its
+tree unchanged. Of six routed tops, five read 45 to 54 ps at their worst corner and one 74.6 ps: the earliest sinks
+are collection FIFO flops in the strip, the latest a leaf cluster of ``u_activity`` flops in a channel. The split stayed at 30 and 70 for
+one pass, and is back at 50 and 50; a top over its share is listed as open, since the flat skew, the specification's
+limit, reads about 55 ps. The top's final stage writes a skew over its share to its report and goes on, and the
+partition's stops on one.
 
 Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
 the slow corner, so a root gate and a stage gate add some 60 to 120 ps before any buffer. The partition keeps its
@@ -604,6 +608,15 @@ Power grid and IR
 Inside a partition the grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top
 adds M7 straps over the whole die, joined to the partitions' M6 pins, then M8 and M9.
 
+In the partition each net has an M5 strap (0.12 um) and an M6 strap (0.288 um) every 2.7 um. At 5.4 um the first
+whole sign-off read 0.82% and 0.89% of drop: each register file was crossed by one or two M5 straps of a net, which
+carried its whole current. At 2.7 um the worst point moved to the row ends beside the macro row, where the tree
+builder's one BUFx12f for each register file clock pin gathers, 2 um from the outer macros. The grid script shifts
+the M5 pattern so that a strap of each net lies within 1.5 um of those row ends on both sides.
+
+Between the top's rails and its M7 straps, and between the partitions' M6 pins and the M7 straps, the V6 arrays take a
+cut pitch of 0.34 um by 0.08 um, since the default arrays stand 34 nm apart where the deck wants 45.
+
 Bumps
 ~~~~~
 
@@ -611,15 +624,20 @@ All bumps are on one 50 um grid on M9, with VDD and VSS alternating in a checker
 under a 20 um pad. A grid per rail, offset by 25 um from the other, would need twice the bumps that a 50 um pitch
 allows (FMU design review, S2).
 
-- Bump centres are at x = 25 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to 4) from the die's lower left corner, which
-  gives 10 x 5 = 50 bumps on the 486 x 243 um die.
+- Bump centres are at x = 26.64 + 50i (i = 0 to 9) and y = 25.82 + 50j (j = 0 to 4) um from the die's lower left
+  corner, which gives 10 x 5 = 50 bumps on the 503.28 x 251.64 um die (the first outline was 486 x 243 um).
 - VDD is where i + j is even and VSS where it is odd, so each rail has 25 bumps.
 - Bumps of one rail are 70.7 um apart on the diagonal and 100 um apart in x and y. Inside the bump field no point is
   more than 50 um from a bump of each rail, and a die corner can be up to about 80 um from the nearest bump of a
   rail.
 - Each bump serves about 4,700 um2 of die for its rail (118,100 um2 / 25).
 
-The M9, M8 and M7 straps are sized from these 25 bumps a rail.
+The M9, M8 and M7 straps are sized from these 25 bumps a rail. Each bump feeds the M9 straps of its net under its
+20 um pad along the pad's length; the top's floorplan writes a feed point every 2 um on each such strap into the bump
+file that the IR analysis takes as its sources. M8 and M9 have a 1.96 um strap of each net every 6 um, the most that
+the deck's 2 um width limit and 1 um wide-metal spacing allow, and M7 a 0.544 um strap of each net every 10.8 um.
+Single feed points on 1.6 um straps 12.5 um apart read 7.8% and 8.6% once the partitions' power was counted; M7
+straps every 5.4 um pushed the top's clock skew from about 50 to 80 ps, since its clock crosses the partitions on M7.
 
 IR budget
 ~~~~~~~~~
@@ -643,8 +661,10 @@ The limit is a static drop of at most 3% per rail at 1.25 times full-load power.
      - 0.5%
      - 3.5 mV
 
-Each macro counts 1.5 mW in the IR analysis. Full load is roughly 150 to 250 mW (an estimate), 72 mW of which is the 48
-macros. At 0.7 V that is 0.21 to 0.36 A a rail, about 9 to 14 mA a bump. The first power run replaces these figures.
+Each macro counts 1.5 mW in the IR analysis. Full load is roughly 150 to 250 mW (an estimate), 96 mW of which is the 64
+macros. At 0.7 V that is 0.21 to 0.36 A a rail, about 9 to 14 mA a bump. The sign-off's power check adds the 1.5 mW
+to the register-file view's own power at the workload's activity, so each macro draws about 7 mW in its IR analysis
+(56 mW of the partition's 65 mW); the grid is sized for that larger figure.
 
 Power targets
 -------------
@@ -657,19 +677,18 @@ Power targets
      - measured
    * - full load (``workload``)
      -
-     - 130.1 mW
+     - 146.4 mW
    * - idle, against full load
      - at most 15%
-     - 1.1 mW, 0.9%
+     - 2.27 mW, 1.5%
    * - quarter load, against full load
      - at most 40%
-     - 41.0 mW, 31.5%
+     - 48.8 mW, 33.4%
 
-These first figures are estimates. They come from the routed partitions and the top's placed netlist, which has no
-clock tree yet and only placement estimates of its wires, so the top's clock power is missing and the idle ratio is low.
-The window is the bench's, about 400 core cycles. The register-file model gave 389 mW of macro power at full load, far
-above the 1.5 mW a macro (96 mW for 64) that the IR analysis takes, and the typical-only macro view behind that figure
-has not been looked into.
+These come from ``make check-power`` on the routed and extracted netlists of both levels, on the layouts of the
+partition's passing whole sign-off (run ``2026-12-25-part-signoff-2``) and the top that it was placed against. The
+window is the bench's, about 400 core cycles. The register-file model's view gave 389 mW of macro power at full load
+(excluded from these ratios), far above the 1.5 mW a macro (96 mW for 64) that the plan first took; see IR budget.
 
 The ratios are measured by the project's power script from the bench runs ``idle``, ``quarter`` and ``workload`` on the
 final netlists at the typical corner, with macro power excluded. With the gating above, idle traffic clocks little
@@ -704,7 +723,28 @@ The sign-off command judges everything that it measures, at both levels. The pro
 - a short four-state simulation in which no control output is unknown after reset
 - the design at ``SURFACE_SLOTS`` = 2 and 4 (``scripts/slots_check.sh``)
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant draw at the top catches 26 of 30 (bar 85%) and 18 of 20 in control logic (bar 70%) with the
+bench as it stands. The survivors are listed here, each with what was read of it; the prover settled none of them,
+and no test was written that reaches them.
+
+- A colour select in the blend (``g_slot[0]`` taking the colour of record 2 while record 2 is not matched). Read as
+  unreachable: slot 0 takes record 2 only when records 0 and 1 are gone, and a set that removes them is nearer than
+  record 2, so it becomes slot 0 itself.
+- The P2 stage gate's enable held at 1 in one partition. P2's registers then load in every cycle, which changes power
+  only; the register files' clock pins are ahead of the stage gates, so the bench cannot count P2's edges.
+- The BIST status bit of one partition taken as cleared from the start. It shows for about three core cycles after a
+  BIST start, while the partition still shows its previous done level; a register read cannot come that soon.
+- The register port's read data reloaded while ``reg_ack`` is 1. The core holds its read data until the request falls,
+  so the reload takes the same value.
+- (control draw) STATUS.BIST_FAIL updated outside a BIST run, where the partitions' fail bits are steady, and one
+  partition's BIST read compare not cleared by reset, which the next start clears before any compare.
+
 RTL status
 ----------
 
-The RTL is not frozen.
+The RTL is frozen at commit 2dc1b05, which gave the register port's flops a registered reset. From there on a change
+under ``rtl/`` needs the whole sign-off at both levels again, and the bench's coverage is part of the landing checks
+(``make test``).
