@@ -20,15 +20,15 @@ fmu_part,bench_merge_sets_per_cycle,8
 fmu_part,bench_resolve_cycles,128
 fmu_part,bench_window_end_ns,387.7
 fmu_part,bench_window_start_ns,25
-fmu_part,cell_area_um2,3216.3
+fmu_part,cell_area_um2,3214.82
 fmu_part,core_area_um2,9825.75
 fmu_part,die_area_um2,10262
 fmu_part,excepted_endpoints,0
 fmu_part,exceptions,4
-fmu_part,hold_slack_ns,0.005885
+fmu_part,hold_slack_ns,0.007143
 fmu_part,period_ns,0.909
-fmu_part,power_mw,65.3136
-fmu_part,setup_slack_ns,0.036447
+fmu_part,power_mw,65.3814
+fmu_part,setup_slack_ns,0.032396
 fmu_part,synth_cells,19013
 fmu_part,timed_endpoints,14784
-fmu_part,wire_length_um,185498
+fmu_part,wire_length_um,187378
