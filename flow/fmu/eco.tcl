@@ -70,7 +70,114 @@ proc placed_cells {} {
   return $cells
 }
 
-set log {}
+# CLOCK BALANCE
+# The tree builder balances on its own estimate, and once routed a few leaf
+# clusters of the top's flops clock well after the rest. On the extracted
+# route, at the fast corner, where the top's share is tightest, every flop
+# clocked more than balance_window ps after the earliest one marks its clock
+# path. The BUFx4, BUFx6f and BUFx8 buffers on such paths, from the leaf up
+# to the first buffer that also drives an early flop's branch, become BUFx12f,
+# so that
+# the late clusters come earlier and no early one moves. Upsized buffers are
+# legalized with the other cells locked, and their nets routed again.
+set balance_window 42.0
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+extract_for_eco $out 0 $corners
+set arrivals {}
+foreach pin [register_clock_pins clk_core] {
+  lassign [rising_arrival $pin fast clk_core] early late
+  lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set earliest [lindex $arrivals 0 0]
+set late_buffers [dict create]
+set early_buffers [dict create]
+foreach arrival $arrivals {
+  lassign $arrival time pin
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set kind [expr {$time > $earliest + $balance_window ? "late" : "early"}]
+  set driver [clock_driver [$inst findITerm CLK]]
+  while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    dict set ${kind}_buffers [$driver getName] $driver
+    set input [clock_input $driver]
+    if {$input eq ""} {
+      break
+    }
+    set driver [clock_driver $input]
+  }
+}
+set upsized {}
+dict for {name inst} $late_buffers {
+  if {[dict exists $early_buffers $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master in {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
+    replace_cell $name BUFx12f_ASAP7_75t_L
+    lappend upsized $inst
+  }
+}
+set late_flops 0
+foreach arrival $arrivals {
+  if {[lindex $arrival 0] > $earliest + $balance_window} {
+    incr late_flops
+  }
+}
+set line [format "clock balance: earliest flop %.1f ps at the fast corner, %d flops over %.0f ps later, %d buffers upsized: %s" \
+  $earliest $late_flops $balance_window [llength $upsized] [join [lmap inst $upsized {$inst getName}] {, }]]
+puts $line
+set log [list $line]
+if {[llength $upsized] > 0} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $upsized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $upsized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {CLOCK SIGNAL}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  check_placement -verbose
+  route_in_detail $out balance
+}
+
 for {set round 1} {1} {incr round} {
   extract_for_eco $out $round $corners
   set setup [worst_slack -max]
