@@ -335,10 +335,12 @@ insertion delay from its timing view. The partition's routed tree reads 17 to 22
 27.5 ps of its own skew and up to 37.6 ps more from routing; it takes no notice of a clock wire estimate
 (``set_wire_rc -clock``), of ``-max_skew``, ``-useful_skew`` or ``-apply_ndr`` here, each of which left its
 tree unchanged. Of six routed tops, five read 45 to 54 ps at their worst corner and one 74.6 ps: the earliest sinks
-are collection FIFO flops in the strip, the latest a leaf cluster of ``u_activity`` flops in a channel. The split stayed at 30 and 70 for
-one pass, and is back at 50 and 50; a top over its share is listed as open, since the flat skew, the specification's
-limit, reads about 55 ps. The top's final stage writes a skew over its share to its report and goes on, and the
-partition's stops on one.
+are collection FIFO flops in the strip, the latest a leaf cluster of ``u_activity`` flops in a channel, at the end of a
+chain of BUFx4 buffers on long wires. The split stayed at 30 and 70 for one pass, and is back at 50 and 50. The top's
+ECO stage now balances the routed tree first: at the fast corner, the buffers on the clock paths of flops clocked more
+than 42 ps after the earliest one, up to the first buffer shared with an early flop, become BUFx12f. On this pass's
+top that took six buffers, and the share reads 47.4, 42.9 and 43.5 ps (slow, typical, fast). The top's final stage
+writes a skew over its share to its report and goes on, and the partition's stops on one.
 
 Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
 the slow corner, so a root gate and a stage gate add some 60 to 120 ps before any buffer. The partition keeps its
@@ -677,16 +679,16 @@ Power targets
      - measured
    * - full load (``workload``)
      -
-     - 146.4 mW
+     - 146.6 mW
    * - idle, against full load
      - at most 15%
-     - 2.27 mW, 1.5%
+     - 2.31 mW, 1.6%
    * - quarter load, against full load
      - at most 40%
-     - 48.8 mW, 33.4%
+     - 48.9 mW, 33.4%
 
 These come from ``make check-power`` on the routed and extracted netlists of both levels, on the layouts of the
-partition's passing whole sign-off (run ``2026-12-25-part-signoff-2``) and the top that it was placed against. The
+partition's passing whole sign-off (run ``2026-12-25-part-signoff-3``) and the top's (run ``2026-12-25-top-signoff``). The
 window is the bench's, about 400 core cycles. The register-file model's view gave 389 mW of macro power at full load
 (excluded from these ratios), far above the 1.5 mW a macro (96 mW for 64) that the plan first took; see IR budget.
 
