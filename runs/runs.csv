@@ -6,3 +6,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-part-route,2026-12-25,063d174,fmu_part,final (extracted),31.4,0,7.5,4,0,3216,22761,2026-12-25-part-route.rst
 2026-12-25-part-signoff,2026-12-25,2be7732,fmu_part,whole sign-off,36.4,0,5.9,0,0,3216,22761,2026-12-25-part-signoff.rst
 2026-12-25-top-route,2026-12-25,0206ac1,fmu,whole sign-off,29.5,0,6.6,0,52174,7075,57351,2026-12-25-top-route.rst
+2026-12-25-part-signoff-2,2026-12-25,de65f2c,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-part-signoff-2.rst
+2026-12-25-part-signoff-3,2026-12-25,1ccaa42,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-part-signoff-2.rst
+2026-12-25-top-signoff,2026-12-25,e9730e0,fmu,whole sign-off,32.0,0,9.3,0,0,7194,59837,2026-12-25-top-signoff.rst
