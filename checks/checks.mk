@@ -85,19 +85,21 @@ check-skew: $(CHECKS)/cases/flat_case.log $(foreach session,$(SKEW_SESSIONS),$(C
 	$(call flat_verdict,flat skew,$(filter $(CHECKS)/flat/%,$^),^func +[a-z]+ +skew )
 
 # FOUR-STATE RUN
-# The bench runs on the RTL as it is, and on a copy in which the read data flop of the register
-# port has lost its reset, which the run must reject.
-XPROP_FILES ?= $(TOP_FILES)
-XPROP_BENCH  = $(wildcard models/*.sv) $(SIM_CELLS) checks/fourstate_tb.sv
-XPROP_RUN    = $(SIM_TOP) fourstate_tb
-XPROP_CASE   = $(CHECKS)/xprop/case
+# The bench runs on the RTL of the top once for each reset event, on the RTL of the partition, and
+# on a copy of the top in which the read data flop of the register port has lost its reset, which
+# the run must reject. The final netlists run in check-xprop-netlist (checks/netlist_sim.mk).
+XPROP_FILES      ?= $(TOP_FILES)
+XPROP_PART_FILES ?= $(PART_FILES)
+XPROP_EVENTS     ?= both core reg
+XPROP_BENCH       = $(wildcard models/*.sv) $(SIM_CELLS) checks/fourstate_tb.sv
+XPROP_RUN         = $(SIM_TOP) fourstate_tb
+XPROP_PART_RUN    = $(SIM_TOP) fourstate_part_tb
+XPROP_CASE        = $(CHECKS)/xprop/case
 
-
-# On request the bench also runs on netlists, top first (XPROP_NETLISTS). The kit's cell models are
-# RVT only, so run-time copies renamed for LVT and SLVT are made beside them.
-XPROP_NETLISTS ?=
-CELL_MODELS     = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM)/verilog/stdcell/empty.v
-XPROP_CELLS     = $(CHECKS)/xprop/cells
+# The kit's cell models are RVT only, so the netlist runs take run-time copies renamed for LVT and
+# SLVT.
+CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+XPROP_CELLS = $(CHECKS)/xprop/cells
 
 $(XPROP_CELLS)/models.txt: $(CELL_MODELS)
 	@rm -rf $(@D)
@@ -109,7 +111,7 @@ $(XPROP_CELLS)/models.txt: $(CELL_MODELS)
 	  done; \
 	done
 
-check-xprop: $(if $(XPROP_NETLISTS),$(XPROP_CELLS)/models.txt)
+check-xprop:
 	@rm -rf $(XPROP_CASE)
 	@mkdir -p $(XPROP_CASE)
 	@cp $(XPROP_FILES) $(XPROP_CASE)/
@@ -118,9 +120,13 @@ check-xprop: $(if $(XPROP_NETLISTS),$(XPROP_CELLS)/models.txt)
 	  > $(XPROP_CASE).out 2>&1; then \
 	  echo "the four-state check passed $(CASES)/xprop_no_reset.patch"; exit 1; \
 	else echo "the four-state check rejects $(CASES)/xprop_no_reset.patch"; grep -m 3 '^X ' $(XPROP_CASE).log; fi
-	scripts/xprop_check $(CHECKS)/xprop/rtl.log $(XPROP_RUN) $(XPROP_FILES) $(XPROP_BENCH)
-	$(if $(XPROP_NETLISTS),scripts/xprop_check $(CHECKS)/xprop/netlist.log $(XPROP_RUN) $(SIM_NOTIMING) rtl/fmu_pkg.sv \
-	  $(XPROP_NETLISTS) $(wildcard models/*.sv) $$(cat $(XPROP_CELLS)/models.txt) checks/fourstate_tb.sv, \
-	  @echo "the netlists were not run, since XPROP_NETLISTS is empty")
+	@failed=0; \
+	for event in $(XPROP_EVENTS); do \
+	  echo "four-state run, RTL of the top, reset event $$event"; \
+	  scripts/xprop_check $(CHECKS)/xprop/rtl_$$event.log $(XPROP_RUN) $(XPROP_FILES) $(XPROP_BENCH) +reset=$$event || failed=1; \
+	done; \
+	echo "four-state run, RTL of the partition"; \
+	scripts/xprop_check $(CHECKS)/xprop/rtl_part.log $(XPROP_PART_RUN) $(XPROP_PART_FILES) $(XPROP_BENCH) || failed=1; \
+	exit $$failed
 
 checks-always:
