@@ -1,4 +1,4 @@
-.PHONY: check-bist-netlist
+.PHONY: check-bist-netlist check-xprop-netlist
 
 # FINAL NETLISTS
 # The top's netlist holds the eight partitions as instances of the partition's netlist. Every run
@@ -121,3 +121,65 @@ check-bist-netlist: $(XPROP_CELLS)/models.txt
 	done >> $(NETSIM)/bist_runs.txt
 	$(call bist_runs,$(BIST_CASES),$(NETSIM)/bist_cases,reject)
 	$(call bist_runs,$(NETSIM)/bist_runs.txt,$(NETSIM)/bist,accept)
+
+# FOUR-STATE RUN ON THE NETLISTS
+# The partition's netlist runs alone under its own bench, and the top's netlist, with the
+# partition's in its eight instances, once for each reset event. Each line of the case names a
+# level and a register whose flop loses its reset in a copy of that level's netlist: its D pin is
+# tied to its own QN, so it starts and stays unknown, and the run must be rejected.
+XPROP_NETLIST_CASE = $(CASES)/xprop_netlist_no_reset
+
+define XPROP_OPEN_RESET
+import re
+import sys
+
+netlist, register, copy = sys.argv[1:]
+text = open(netlist).read()
+cells = list(re.finditer(r"^ \S+ \\" + re.escape(register) + r"\$$\S* +\(.*?\);", text, re.M | re.S))
+if len(cells) != 1:
+    sys.exit(f"{len(cells)} flops hold {register} in {netlist}")
+cell = cells[0]
+inverted = re.search(r"\.QN\(([^)]*)\)", cell[0])
+if not inverted:
+    sys.exit(f"the flop of {register} has no QN pin")
+opened = re.sub(r"\.D\([^)]*\)", ".D(" + inverted[1] + ")", cell[0])
+open(copy, "w").write(text[:cell.start()] + opened + text[cell.end():])
+endef
+export XPROP_OPEN_RESET
+
+check-xprop-netlist: $(XPROP_CELLS)/models.txt
+	$(call netsim_netlists,$(NETSIM_TOP_NETLIST) $(NETSIM_PART_NETLIST))
+	@rm -rf $(NETSIM)/xprop
+	@mkdir -p $(NETSIM)/xprop/case
+	@failed=0; count=0; \
+	while read -r level register; do \
+	  count=$$((count + 1)); \
+	  copy=$(NETSIM)/xprop/case/$$level.v; \
+	  log=$(NETSIM)/xprop/case_$$level.log; \
+	  case $$level in \
+	    fmu) python3 -c "$$XPROP_OPEN_RESET" $(NETSIM_TOP_NETLIST) "$$register" $$copy \
+	         && scripts/xprop_check $$log $(XPROP_RUN) $(SIM_NOTIMING) rtl/fmu_pkg.sv $$copy $(NETSIM_PART_NETLIST) \
+	            $(NETSIM_MODELS) checks/fourstate_tb.sv > $$log.out 2>&1 ;; \
+	    fmu_part) python3 -c "$$XPROP_OPEN_RESET" $(NETSIM_PART_NETLIST) "$$register" $$copy \
+	         && scripts/xprop_check $$log $(XPROP_PART_RUN) $(SIM_NOTIMING) rtl/fmu_pkg.sv $$copy \
+	            $(NETSIM_MODELS) checks/fourstate_tb.sv > $$log.out 2>&1 ;; \
+	    *) echo "unknown level $$level in $(XPROP_NETLIST_CASE)"; false ;; \
+	  esac; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^X ' $$log 2>/dev/null; then \
+	    echo "the four-state check rejects $$level with $$register open"; grep -m 2 '^X ' $$log; \
+	  else echo "the four-state check did not reject $$level with $$register open, see $$log"; failed=1; fi; \
+	done < $(XPROP_NETLIST_CASE); \
+	if [ $$count -eq 0 ]; then echo "no lines in $(XPROP_NETLIST_CASE)"; failed=1; fi; \
+	echo "four-state run, netlist of the partition"; \
+	start=$$(date +%s%N); \
+	scripts/xprop_check $(NETSIM)/xprop/part.log $(XPROP_PART_RUN) $(NETSIM_PART) checks/fourstate_tb.sv || failed=1; \
+	echo "took $(netsim_elapsed)"; \
+	for event in $(XPROP_EVENTS); do \
+	  echo "four-state run, netlist of the top with the partition's, reset event $$event"; \
+	  start=$$(date +%s%N); \
+	  scripts/xprop_check $(NETSIM)/xprop/top_$$event.log $(XPROP_RUN) $(NETSIM_TOP) checks/fourstate_tb.sv +reset=$$event \
+	    || failed=1; \
+	  echo "took $(netsim_elapsed)"; \
+	done; \
+	exit $$failed
