@@ -35,14 +35,21 @@ BIST_CASES = $(CASES)/bist_netlist_runs
 # with the stuck bits elsewhere therefore fails the bench's STATUS compares, and the verdict reads
 # them: in every BIST run of the log, STATUS must read as the bench expects with partition 3
 # replaced by the stuck partitions. Data errors that name a stuck partition are the fault's own
-# effect on the traffic around the runs, and are allowed and counted.
+# effect on the traffic around the runs, and are allowed and counted. With BIST_BENCH_FAIL empty,
+# the bench is taken to expect the partitions that the pattern names (g_part[N]).
 BIST_BENCH_FAIL ?= 08
 
 define BIST_VERDICT
 import re
 import sys
 
-log, status, stuck, expected = sys.argv[1], int(sys.argv[2]), int(sys.argv[3], 16), int(sys.argv[4], 16)
+log, status, stuck, bench_fail, args = sys.argv[1], int(sys.argv[2]), int(sys.argv[3], 16), sys.argv[4], sys.argv[5]
+if "+test=bist_stuck" not in args:
+    expected = 0
+elif bench_fail:
+    expected = int(bench_fail, 16)
+else:
+    expected = sum(1 << int(part) for part in set(re.findall(r"g_part\[([0-7])\]", args)))
 lines = open(log, errors="replace").read().splitlines()
 verdicts = [line for line in lines if line.startswith("BENCH ")]
 runs = sum(line.startswith("BIST run:") for line in lines)
@@ -97,12 +104,11 @@ define bist_runs
 	while read -r mask args; do \
 	  count=$$((count + 1)); \
 	  log=$(2)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' _).log; \
-	  case "$$args" in *+test=bist_stuck*) expected=$(BIST_BENCH_FAIL) ;; *) expected=00 ;; esac; \
 	  start=$$(date +%s%N); \
 	  timeout $(NETSIM_TIMEOUT) $(SIM_TOP) $(BIST_BENCH_TOP) $(NETSIM_TOP) $(BIST_BENCH_FILES) $$args > $$log 2>&1; \
 	  status=$$?; \
 	  took=$(netsim_elapsed); \
-	  if result=$$(python3 -c "$$BIST_VERDICT" $$log $$status $$mask $$expected); then verdict=accept; else verdict=reject; fi; \
+	  if result=$$(python3 -c "$$BIST_VERDICT" $$log $$status $$mask "$(BIST_BENCH_FAIL)" "$$args"); then verdict=accept; else verdict=reject; fi; \
 	  if [ $(3) = accept ] && [ $$verdict = accept ]; then echo "PASS $$args: $$result ($$took)"; \
 	  elif [ $(3) = accept ]; then echo "FAIL $$args: $$result, see $$log"; failed=1; \
 	  elif [ $$verdict = reject ]; then echo "the check rejects $$mask $$args: $$result ($$took)"; \
