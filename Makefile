@@ -7,14 +7,16 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 export BUILD THREADS PLATFORM
 
-.PHONY: ir-maps all test bench-part bench-top pictures clean
+.PHONY: ir-maps all test test-lane bench-part bench-top pictures cell-breakdown clean
 
 all: test
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/unit_pictures.mk
 include checks/checks.mk
+include checks/netlist_sim.mk
 include checks/power_scan.mk
 
 # FUNCTION
@@ -29,17 +31,40 @@ bench-top:
 	signoff run signoff/fmu.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
 
 # LANDING CHECKS
-# Every step runs, and the summary counts the steps that failed.
-TEST_STEPS ?= bench-part bench-top place-part eq-part early-part place-top early-top check-floorplan
+# Three lanes run side by side, each with its own thread count, and each lane
+# runs its steps in order. The layout lane keeps 4 threads, at which the layout
+# repeats exactly. Every step runs, and the summary counts the steps that failed.
+TEST_LANES          ?= function-top function-part layout
+TEST_STEPS_function-top  = bench-top
+TEST_STEPS_function-part = bench-part
+TEST_STEPS_layout        = place-part eq-part early-part place-top early-top check-floorplan
+TEST_THREADS_function-top  ?= 6
+TEST_THREADS_function-part ?= 4
+TEST_THREADS_layout        ?= 4
 
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	@mkdir -p $(BUILD)/test
+	@start=$$(date +%s); \
+	$(foreach lane,$(TEST_LANES),$(MAKE) --no-print-directory test-lane THREADS=$(TEST_THREADS_$(lane)) \
+	  LANE_STEPS="$(TEST_STEPS_$(lane))" > $(BUILD)/test/$(lane).log 2>&1 & ) \
+	wait; \
+	passed=0; failed=0; \
+	for lane in $(TEST_LANES); do \
+	  echo "=== lane $$lane"; cat $(BUILD)/test/$$lane.log; \
+	  passed=$$((passed + $$(grep -c '^=== .* passed$$' $(BUILD)/test/$$lane.log))); \
+	  failed=$$((failed + $$(grep -c '^=== .* FAILED$$' $(BUILD)/test/$$lane.log))); \
 	done; \
-	echo "checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	expected=$(words $(foreach lane,$(TEST_LANES),$(TEST_STEPS_$(lane)))); \
+	echo "checks: $$passed passed, $$failed failed, of $$expected, in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 && test $$passed -eq $$expected
+
+test-lane:
+	@for step in $(LANE_STEPS); do \
+	  begin=$$(date +%s); \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; fi; \
+	  echo "=== $$step took $$(( $$(date +%s) - begin )) s"; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*
@@ -72,7 +97,7 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition and then the top, and
 # the project's own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist
 
 .PHONY: signoff signoff-part signoff-top
 
@@ -90,3 +115,23 @@ signoff:
 	done; \
 	echo "sign-off steps failed: $$failed"; \
 	test $$failed -eq 0
+
+# CELL BREAKDOWN
+# Each level's final cells by the step of the flow that added them, with their area and where
+# they stand, against the count after synthesis. Taps and tie cells are counted apart.
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(BUILD)/fmu_part/views/fmu_part.lef
+synth_cells = $$(awk '/^standard cells/ {print $$3}' $(BUILD)/$(1)/synth/cells.txt)
+cell_stages = $(foreach stage,place/placed cts/cts route/routed eco/eco,$(if $(wildcard $(BUILD)/$(1)/$(stage).def),--stage $(notdir $(stage)) $(BUILD)/$(1)/$(stage).def))
+
+cell-breakdown:
+	@mkdir -p $(BUILD)/reports
+	@for level in fmu_part fmu; do \
+	  test -f $(BUILD)/$$level/final/final.def || { echo "$$level has no final layout"; exit 1; }; \
+	done
+	set -o pipefail; python3 scripts/cell_breakdown.py --level fmu_part --def $(BUILD)/fmu_part/final/final.def --lef $(CELL_LEFS) \
+	  --synth-cells $(call synth_cells,fmu_part) $(call cell_stages,fmu_part) --csv $(BUILD)/reports/cells_fmu_part.csv \
+	  | tee $(BUILD)/reports/cells_fmu_part.txt
+	set -o pipefail; python3 scripts/cell_breakdown.py --level fmu --def $(BUILD)/fmu/final/final.def --lef $(CELL_LEFS) \
+	  --synth-cells $(call synth_cells,fmu) $(call cell_stages,fmu) --csv $(BUILD)/reports/cells_fmu.csv \
+	  | tee $(BUILD)/reports/cells_fmu.txt
