@@ -18,6 +18,7 @@ include flow/unit_pictures.mk
 include checks/checks.mk
 include checks/netlist_sim.mk
 include checks/power_scan.mk
+include checks/power_report.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
@@ -97,7 +98,7 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition and then the top, and
 # the project's own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report
 
 .PHONY: signoff signoff-part signoff-top
 
