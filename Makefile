@@ -98,15 +98,17 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition and then the top, and
 # the project's own checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS passes --release or --record to both runs of the command.
+SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report
 
 .PHONY: signoff signoff-part signoff-top
 
 signoff-part: gds-part views-part
-	signoff run signoff/fmu_part.toml -j $(THREADS)
+	signoff run signoff/fmu_part.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: gds-top views-top
-	signoff run signoff/fmu.toml -j $(THREADS)
+	signoff run signoff/fmu.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=0; \
