@@ -84,7 +84,7 @@ views-part: $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).li
 
 PART_VIEW_FILES = $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
 TOP_SDCS        = $(wildcard constraints/fmu/*.sdc)
-TOP_SCRIPTS     = flow/fmu/settings.tcl flow/fmu/clocks.tcl $(FLOW_COMMON) flow/backend.mk
+TOP_SCRIPTS     = flow/fmu/settings.tcl flow/fmu/clocks.tcl $(FLOW_COMMON) flow/backend.mk $(PNR_HOOKS_fmu)
 
 # The placement stages take the views through the top's settings as well.
 $(foreach stage,floorplan/1_floorplan floorplan/2_scan floorplan/3_taps floorplan/4_grid \
@@ -97,7 +97,7 @@ $(TOP)/$(1)/$(2).stamp: flow/fmu/$(3).tcl $(TOP_SCRIPTS) $(PART_VIEW_FILES) $(4)
 
 $(TOP)/$(1)/$(2).odb: $(TOP)/$(1)/$(2).stamp
 	@echo "fmu: $(3)"
-	@$(BACKEND_ENV) $$(PNR) flow/fmu/$(3).tcl > $(TOP)/$(1)/$(3).log 2>&1 || \
+	@$(BACKEND_ENV) PNR_HOOKS=$(PNR_HOOKS_fmu) $$(PNR) flow/fmu/$(3).tcl > $(TOP)/$(1)/$(3).log 2>&1 || \
 	  { grep -v '^read ' $(TOP)/$(1)/$(3).log | tail -20; exit 1; }
 endef
 
@@ -137,7 +137,7 @@ define top_view
 $(TOP)/views/fmu_$(1).lib: $(TOP)/final/final.odb $(TOP)/final/fmu.spef flow/fmu/views.tcl $(TOP_SCRIPTS) $(PART_VIEW_FILES) $(TOP_SDCS)
 	@mkdir -p $$(@D)
 	@echo "fmu: views, $(1)"
-	@$(BACKEND_ENV) VIEW_CORNER=$(1) $$(PNR) flow/fmu/views.tcl > $(TOP)/views/views_$(1).log 2>&1 || \
+	@$(BACKEND_ENV) PNR_HOOKS=$(PNR_HOOKS_fmu) VIEW_CORNER=$(1) $$(PNR) flow/fmu/views.tcl > $(TOP)/views/views_$(1).log 2>&1 || \
 	  { grep -v '^read ' $(TOP)/views/views_$(1).log | tail -20; exit 1; }
 endef
 

@@ -5,6 +5,9 @@ PART_SDC           ?= constraints/fmu_part/func.sdc
 TOP_SYNTH_NETLIST  ?= $(BUILD)/fmu/synth/synth.v
 TOP_SDC            ?= constraints/fmu/func.sdc
 
+# The router's own settings for the top's stages, in a hook file of the tools.
+PNR_HOOKS_fmu ?= tools/pnr_hooks.tcl
+
 FLOW_ENV = PART_NETLIST=$(PART_SYNTH_NETLIST) PART_SDC=$(PART_SDC) TOP_NETLIST=$(TOP_SYNTH_NETLIST) TOP_SDC=$(TOP_SDC)
 
 # CONTENT STAMPS
@@ -18,12 +21,12 @@ endef
 
 # $(1) level, $(2) folder, $(3) database, $(4) script, $(5) further inputs
 define stage
-$(BUILD)/$(1)/$(2)/$(3).stamp: flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(5) FORCE
+$(BUILD)/$(1)/$(2)/$(3).stamp: flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(PNR_HOOKS_$(1)) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2)/$(3).odb: $(BUILD)/$(1)/$(2)/$(3).stamp
 	@echo "$(1): $(4)"
-	@$(FLOW_ENV) $$(PNR) flow/$(1)/$(4).tcl > $(BUILD)/$(1)/$(2)/$(4).log 2>&1 || \
+	@$(FLOW_ENV) PNR_HOOKS=$(PNR_HOOKS_$(1)) $$(PNR) flow/$(1)/$(4).tcl > $(BUILD)/$(1)/$(2)/$(4).log 2>&1 || \
 	  { grep -v '^read ' $(BUILD)/$(1)/$(2)/$(4).log | tail -20; exit 1; }
 endef
 

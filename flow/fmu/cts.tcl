@@ -62,13 +62,16 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 
 # TIMING AFTER THE TREE
 # The port delays follow the mean clock arrival, so the constraints are read
-# again now that the tree exists.
+# again once the tree's wires are estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $constraints
 add_shift_scenes $shift_constraints $corners $partition_libs
 estimate_parasitics -placement
+# Hold waits for the extracted route. Against placement estimates the port
+# and scan paths read 40 to 120 ps worse than on the routed clock, and the
+# buffers put in for that stayed to the end.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
 
 detailed_placement
 check_placement -verbose

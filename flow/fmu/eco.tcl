@@ -56,6 +56,8 @@ proc extract_for_eco {out round corners} {
     read_spef -corner $corner $out/round_$round.spef
     read_spef -corner shift_$corner $out/round_$round.spef
   }
+  # The port delays follow the mean clock arrival on the extracted wires.
+  read_constraints $::constraints
 }
 
 # Placement status of every placed cell, so that the cells of a round can be
@@ -196,7 +198,7 @@ for {set round 1} {1} {incr round} {
   set before [placed_cells]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}[hook_args repair_hold]
 
   # Unchanged cells are locked while the new and resized ones are legalized.
   set locked {}

@@ -63,6 +63,10 @@ foreach corner $corners {
   read_spef -corner $corner $out/$design.spef
 }
 
+# The port delays follow the mean clock arrival, which the timer takes when
+# the constraints are read, so they are read again on the extracted wires.
+read_constraints $constraints
+
 # CLOCK FIGURES
 # A clock-pin slew over its limit stops the stage. A skew over the top's share
 # is written to the report and to clock_misses.txt, and the stage goes on, so

@@ -6,6 +6,7 @@ source $flow/fmu/settings.tcl
 read_libraries $macro_lefs $macro_libs
 read_verilog $netlist
 link_design $design
+run_hook after_link
 set block [ord::get_db_block]
 set db [ord::get_db]
 

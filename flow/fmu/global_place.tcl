@@ -20,6 +20,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set density [expr {min(0.9, [dict get $figures cell_area] / $free_area + $density_margin)}]
 puts [format "placement density %.3f" $density]
 
-global_placement -timing_driven -density $density
+# Timing weights the nets, but the buffers are left to the repairs after the
+# placement, which see the spread cells: kept from here, they came to about
+# 4,900 on long nets that were still short of their final places.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 save_stage $stage_dir/place/1_global.odb

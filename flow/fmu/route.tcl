@@ -57,7 +57,6 @@ read_constraints $constraints
 # Setup is repaired 25 ps past zero here, since the detailed route took about
 # 20 ps from the stream port paths.
 repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 5
 detailed_placement
 
 # The incremental route ends without an error where overflow is left, but it
@@ -100,19 +99,21 @@ route_in_detail $out route
 save_stage $out/2_detailed.odb
 
 # REPAIR ON EXTRACTED WIRES
-# The routed clock wires move some flops' arrivals by about 20 ps against the
-# global route's estimate, which broke hold on a few scan hops. Setup and hold
-# are repaired again on the extracted route, and the touched nets are routed
-# once more.
+# Hold is repaired here first, on the extracted route. It keeps 20 ps of setup
+# slack, so that its buffers go on the branch to the hold end and not on a stem
+# that also feeds a late path. The touched nets are routed once more.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/routed.spef
 foreach corner $corners {
   read_spef -corner $corner $out/routed.spef
   read_spef -corner shift_$corner $out/routed.spef
 }
+# The port delays follow the mean clock arrival, which the timer takes when
+# the constraints are read, so they are read again on the extracted wires.
+read_constraints $constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -setup_margin 20 -hold_margin 5 {*}[hook_args repair_hold]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

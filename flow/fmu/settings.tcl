@@ -74,3 +74,22 @@ set density_margin 0.08
 # ASYNCHRONOUS INPUTS
 # Pins that are synchronized as levels, so that no scan chain may end on their first stage.
 set ::asynchronous_inputs {rst_core_n rst_reg_n}
+
+# HOOKS
+# The router's own settings come from a hook file, when the tools give one.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[info procs ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
+proc hook_args {name} {
+  if {[info procs ::hook_args_$name] ne ""} {
+    return [::hook_args_$name]
+  }
+  return {}
+}
