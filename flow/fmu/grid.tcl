@@ -30,8 +30,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # PARTITION GRID
 # The partitions' M6 supply pins are joined from the M7 straps that cross
 # them. The via cut pitch keeps V6 cuts at the deck's spacing.
-define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+define_pdn_grid -name front_row -macro -instances [list {^g_part\W+[0-3]\W+\.u_part$}] -grid_over_boundary
+add_pdn_connect -grid front_row -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# Over the back row the M7 straps come twice as close, in a grid of each
+# partition that repeats the core's straps and adds a pair midway, and all of
+# them join the M6 pins. The analysis feeds each partition at the middle of its
+# M6 pins, where the drop was the top's worst. The front row keeps the core's
+# straps alone, since the back row's buses and the clock of the channels cross
+# it on M7: straps every 5.4 um there rerouted that clock and broke the skew.
+set block [ord::get_db_block]
+set core_x [microns [[$block getCoreArea] xMin]]
+set first_strap [expr {$core_x + [dict get $strap_m7 -offset]}]
+set pitch [expr {[dict get $strap_m7 -pitch] / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set index [lindex [regexp -inline {[0-9]+} [$inst getName]] 0]
+  if {$index < $columns} {
+    continue
+  }
+  set left [microns [[$inst getBBox] xMin]]
+  set offset [expr {fmod($first_strap - $left + 10 * $pitch, $pitch)}]
+  # The grid takes regular expressions, and the names hold escaped brackets.
+  define_pdn_grid -name back_row_$index -macro -instances [list "^g_part\\W+$index\\W+\\.u_part\$"] -grid_over_boundary
+  add_pdn_stripe -grid back_row_$index -layer M7 -width [dict get $strap_m7 -width] \
+    -spacing [dict get $strap_m7 -spacing] -pitch $pitch -offset $offset
+  add_pdn_connect -grid back_row_$index -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid back_row_$index -layers {M7 M8}
+}
 
 pdngen
 
