@@ -9,3 +9,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-part-signoff-2,2026-12-25,de65f2c,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-part-signoff-2.rst
 2026-12-25-part-signoff-3,2026-12-25,1ccaa42,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-part-signoff-2.rst
 2026-12-25-top-signoff,2026-12-25,e9730e0,fmu,whole sign-off,32.0,0,9.3,0,0,7194,59837,2026-12-25-top-signoff.rst
+2026-12-25-top-cells-1,2026-12-25,working tree,fmu,final (flow report),4.6,0,5.1,0,,,37197,2026-12-25-top-cells.rst
+2026-12-25-top-cells-2,2026-12-25,working tree,fmu,final (flow report),6.8,0,4.9,0,,,30351,2026-12-25-top-cells.rst
+2026-12-25-top-cells-3,2026-12-25,working tree,fmu,final (flow report),23.2,0,4.9,0,,,30351,2026-12-25-top-cells.rst
+2026-12-25-top-cells-4,2026-12-25,working tree,fmu,power and IR,29.8,0,5.0,0,,,,2026-12-25-top-cells.rst
+2026-12-25-top-cells-5,2026-12-25,working tree,fmu,final (flow report),21.9,0,5.1,0,,,,2026-12-25-top-cells.rst
+2026-12-25-top-cells-6,2026-12-25,8c05da2,fmu,power and IR,26.1,0,4.9,0,,,30203,2026-12-25-top-cells.rst
