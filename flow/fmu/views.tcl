@@ -21,11 +21,12 @@ load_stage $stage_dir/final/final.odb
 
 # CONSTRAINTS AND PARASITICS
 # The constraints are read without their driving cells, which the model would
-# otherwise count into every arc from the clock ports.
+# otherwise count into every arc from the clock ports, and after the SPEF, since
+# the port delays follow the mean clock arrival on the extracted wires.
 set ::timing_view 1
 set ::clock_tree_built 1
-read_constraints $constraints
 read_spef $stage_dir/final/$design.spef
+read_constraints $constraints
 
 set out $stage_dir/views
 file mkdir $out
