@@ -1,0 +1,173 @@
+.PHONY: handoff handoff-folder handoff-gds handoff-views handoff-sdc handoff-pins check-model pin-file
+
+# HAND-OFF
+# The hand-off is collected from the final layouts and views already built. Nothing here
+# names them as prerequisites, so that a hand-off never starts the layout flow again.
+HANDOFF_DIR   ?= $(BUILD)/handoff
+HANDOFF_WORK  ?= $(CHECKS)/handoff
+HANDOFF_MODES  = func shift
+PIN_FILE       = doc/fmu_pins.csv
+
+HANDOFF_INPUTS = $(TOP)/final/fmu.gds $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/fmu.spef \
+  $(TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/fmu_$(corner).lib) \
+  $(PART)/final/fmu_part.gds $(PART)/final/final.v $(PART)/final/fmu_part.spef \
+  $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
+
+handoff-folder:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing, so the layouts or views are not built"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR)/fmu_part $(HANDOFF_WORK)
+
+# MERGED GDS
+# The top's GDS must hold each partition as the partition's own GDS has it, where the DEF
+# places it. A top whose partitions are placed but empty must be rejected.
+HANDOFF_GDS_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds --top fmu --part fmu_part --def $(TOP)/final/final.def \
+  --part-gds $(PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+handoff-gds: handoff-folder
+	@$(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds-case --top fmu --part fmu_part --def $(TOP)/final/final.def \
+	  --out $(HANDOFF_WORK)/empty_partitions.gds
+	@if $(HANDOFF_GDS_CHECK) --gds $(HANDOFF_WORK)/empty_partitions.gds > $(HANDOFF_WORK)/gds_case.log 2>&1; then \
+	  echo "the GDS check passed a top with empty partitions"; exit 1; \
+	else echo "the GDS check rejects a top with empty partitions"; fi
+	@$(HANDOFF_GDS_CHECK) --gds $(TOP)/final/fmu.gds
+	cp $(TOP)/final/fmu.gds $(HANDOFF_DIR)/fmu.gds
+	cp $(PART)/final/fmu_part.gds $(HANDOFF_DIR)/fmu_part/fmu_part.gds
+
+# VIEWS, NETLISTS AND PARASITICS
+# The platform has one set of RC rules, so each level has one extraction for every corner. Should
+# it gain more, a SPEF for each corner is due here.
+RC_RULES = $(wildcard $(PLATFORM)/*.rules)
+
+handoff-views: handoff-folder
+	@test $(words $(RC_RULES)) -eq 1 || { echo "handoff: the platform has $(words $(RC_RULES)) sets of RC rules"; exit 1; }
+	cp $(TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/fmu_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(TOP)/final/final.v $(HANDOFF_DIR)/fmu.v
+	cp $(PART)/final/final.v $(HANDOFF_DIR)/fmu_part.v
+	cp $(TOP)/final/fmu.spef $(HANDOFF_DIR)/fmu.spef
+	cp $(PART)/final/fmu_part.spef $(HANDOFF_DIR)/fmu_part.spef
+	cp $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib) \
+	  $(HANDOFF_DIR)/fmu_part/
+
+# CONSTRAINTS
+# Each mode's SDC is written back by the timer with every budget as a plain number, read again
+# in a session that refuses source, and timed against the original. The project's own func.sdc,
+# which sources the sign-off helper, must be refused there.
+HANDOFF_SDC_ENV = $(BACKEND_ENV) PART_VIEWS=$(PART)/views HANDOFF_NETLIST=$(TOP)/final/final.v HANDOFF_SPEF=$(TOP)/final/fmu.spef
+HANDOFF_SDC_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/fmu/handoff_sdc.tcl
+
+define handoff_sdc
+handoff-sdc-$(1): handoff-folder
+	@echo "handoff: SDC of mode $(1)"
+	@$(HANDOFF_SDC_ENV) HANDOFF_STEP=write HANDOFF_SDC=constraints/fmu/$(1).sdc HANDOFF_WRITTEN=$(HANDOFF_DIR)/fmu_$(1).sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_write.log 2>&1 || \
+	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_write.log | tail -20; exit 1; }
+	@$(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=$(HANDOFF_DIR)/fmu_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack \
+	  $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_read.log 2>&1 || \
+	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_read.log | tail -20; exit 1; }
+	@grep '^worst slack' $(HANDOFF_WORK)/sdc_$(1)_read.log
+endef
+
+.PHONY: $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
+	@if $(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=constraints/fmu/func.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_func.slack \
+	  $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_case.log 2>&1; then \
+	  echo "the stand-alone read passed constraints/fmu/func.sdc"; exit 1; \
+	fi
+	@grep -q 'does not stand alone' $(HANDOFF_WORK)/sdc_case.log || \
+	  { echo "the stand-alone read of constraints/fmu/func.sdc failed for another reason, see $(HANDOFF_WORK)/sdc_case.log"; exit 1; }
+	@echo "the stand-alone read refuses constraints/fmu/func.sdc: $$(grep -m 1 'does not stand alone' $(HANDOFF_WORK)/sdc_case.log)"
+
+# PIN FILE
+# Written from the abstract and the final DEF, in the south pin order that the floorplan takes
+# from the stream formats. The committed copy must equal it, and make pin-file rewrites it.
+define pin_file
+	@mkdir -p $(HANDOFF_WORK)
+	@tclsh flow/pins/south_pins.tcl rtl/fmu_pkg.sv $(HANDOFF_WORK)/south_pins.txt
+	@python3 scripts/pin_file.py --lef $(TOP)/views/fmu.lef --def $(TOP)/final/final.def --order $(HANDOFF_WORK)/south_pins.txt \
+	  --package rtl/fmu_pkg.sv --out $(1)
+endef
+
+handoff-pins: handoff-folder
+	$(call pin_file,$(HANDOFF_DIR)/fmu_pins.csv)
+	@cmp -s $(HANDOFF_DIR)/fmu_pins.csv $(PIN_FILE) || \
+	  { echo "handoff: $(PIN_FILE) differs from the layout's pins; make pin-file rewrites it"; exit 1; }
+
+pin-file:
+	$(call pin_file,$(PIN_FILE))
+
+# MANIFEST
+HANDOFF_FILES = fmu.gds fmu.lef $(foreach corner,$(VIEW_CORNERS),fmu_$(corner).lib) fmu.v fmu_part.v fmu.spef fmu_part.spef \
+  $(foreach mode,$(HANDOFF_MODES),fmu_$(mode).sdc) fmu_pins.csv fmu_part/fmu_part.lef fmu_part/fmu_part.gds \
+  $(foreach corner,$(VIEW_CORNERS),fmu_part/fmu_part_$(corner).lib)
+
+HANDOFF_NOTES = \
+  --note "fmu.gds=layout of fmu with the eight partitions merged in; the register files are empty cells" \
+  --note "fmu.lef=abstract of fmu: outline, pins, and obstructions over the layers that it uses" \
+  --note "fmu_slow.lib=timing model of fmu, SS 0.63 V 100 C" \
+  --note "fmu_typical.lib=timing model of fmu, TT 0.7 V 25 C" \
+  --note "fmu_fast.lib=timing model of fmu, FF 0.77 V 0 C" \
+  --note "fmu.v=netlist of fmu, partitions as instances of fmu_part" \
+  --note "fmu_part.v=netlist of fmu_part" \
+  --note "fmu.spef=parasitics of fmu, the one extraction corner of the platform" \
+  --note "fmu_part.spef=parasitics of fmu_part, the one extraction corner of the platform" \
+  --note "fmu_func.sdc=constraints of mode func, in ps" \
+  --note "fmu_shift.sdc=constraints of mode shift, in ps" \
+  --note "fmu_pins.csv=pin file, south pins in the crossbar's order" \
+  --note "fmu_part/fmu_part.lef=abstract of fmu_part, for reference" \
+  --note "fmu_part/fmu_part.gds=layout of fmu_part, for reference" \
+  $(foreach corner,$(VIEW_CORNERS),--note "fmu_part/fmu_part_$(corner).lib=timing model of fmu_part at the $(corner) corner, for reference")
+
+HANDOFF_REMARKS = \
+  --remark "Parasitics: the platform has one set of RC rules and no minimum or maximum set, so each level has one extraction, which serves the slow, typical and fast corners." \
+  --remark "Constraints: port delays count from the clock arrival at the register pin named by -reference_pin, in the netlist fmu.v." \
+  --remark "Timing models: setup and hold arcs hold the block's 5% derates, delay arcs do not and take the chip's derates."
+
+handoff: handoff-gds handoff-views handoff-sdc handoff-pins
+	@python3 scripts/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --block fmu --out $(HANDOFF_DIR)/MANIFEST.csv \
+	  --expect $(HANDOFF_FILES) $(HANDOFF_NOTES) $(HANDOFF_REMARKS)
+	@echo "handoff: $(HANDOFF_DIR)"
+
+# TIMING MODEL AGAINST FLAT TIMING
+# One timer session for each corner, one after another, since each holds the flat design. The
+# case copies a few pins of the slow model with one arc moved by 20 ps, which must be rejected.
+MODEL_CORNERS = slow typical fast
+MODEL_WORK    = $(CHECKS)/model
+MODEL_CASE    = $(CASES)/model_check_shift.txt
+
+# $(1) corner, $(2) corner before it
+define model_session
+$(MODEL_WORK)/flat_$(1).txt: checks-always | $(if $(2),$(MODEL_WORK)/flat_$(2).txt)
+	@mkdir -p $$(@D)
+	@echo "model check: flat timing at $(1)"
+	@MODEL_CORNER=$(1) MODEL_FIGURES=$$@ MODEL_LIBS="$$(call corner_libs,$$(corner_code_$(1)))" MODEL_MACRO_LIB=$(FLAT_MACRO_LIB) \
+	  MODEL_SDC=constraints/fmu/func.sdc MODEL_TOP=fmu MODEL_PART_MODULE=fmu_part MODEL_PARTITIONS=8 \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/model_check.tcl > $(MODEL_WORK)/flat_$(1).log 2>&1 || \
+	  { grep -v '^Warning' $(MODEL_WORK)/flat_$(1).log | tail -20; exit 1; }
+endef
+
+$(eval $(call model_session,slow,))
+$(eval $(call model_session,typical,slow))
+$(eval $(call model_session,fast,typical))
+
+check-model: $(foreach corner,$(MODEL_CORNERS),$(MODEL_WORK)/flat_$(corner).txt)
+	@python3 scripts/model_check.py case --corner slow --model $(TOP)/views/fmu_slow.lib --case $(MODEL_CASE) \
+	  --out $(MODEL_WORK)/case.lib > $(MODEL_WORK)/case.expect
+	@python3 scripts/model_check.py compare --excerpt --model $(MODEL_WORK)/case.lib --flat $(MODEL_WORK)/flat_slow.txt \
+	  --report $(MODEL_WORK)/case.rpt > $(MODEL_WORK)/case.log; status=$$?; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(MODEL_WORK)/case.log)" = 1 ] && \
+	   grep '^FAIL' $(MODEL_WORK)/case.log | grep -qF "$$(cat $(MODEL_WORK)/case.expect)"; then \
+	  echo "the model check rejects $(MODEL_CASE): $$(grep '^FAIL' $(MODEL_WORK)/case.log)"; \
+	else echo "the model check did not reject $(MODEL_CASE) as expected, see $(MODEL_WORK)/case.log"; exit 1; fi
+	@failed=0; \
+	for corner in $(MODEL_CORNERS); do \
+	  python3 scripts/model_check.py compare --model $(TOP)/views/fmu_$$corner.lib --flat $(MODEL_WORK)/flat_$$corner.txt \
+	    --report $(MODEL_WORK)/compare_$$corner.rpt || failed=$$((failed + 1)); \
+	done; \
+	echo "model check: $$(( $(words $(MODEL_CORNERS)) - failed )) of $(words $(MODEL_CORNERS)) corners within tolerance"; \
+	test $$failed -eq 0
