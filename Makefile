@@ -19,6 +19,7 @@ include checks/checks.mk
 include checks/netlist_sim.mk
 include checks/power_scan.mk
 include checks/power_report.mk
+include flow/handoff.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
@@ -100,7 +101,7 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # the project's own checks. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes --release or --record to both runs of the command.
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report check-model
 
 .PHONY: signoff signoff-part signoff-top
 
