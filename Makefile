@@ -12,6 +12,7 @@ export BUILD THREADS PLATFORM
 all: test
 
 include tools/tools.mk
+include tools/mutant_proofs.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/unit_pictures.mk
@@ -101,7 +102,7 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # the project's own checks. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes --release or --record to both runs of the command.
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report check-model
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report check-model mutant-proofs
 
 .PHONY: signoff signoff-part signoff-top
 
