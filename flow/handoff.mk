@@ -1,8 +1,8 @@
 .PHONY: handoff handoff-folder handoff-gds handoff-views handoff-sdc handoff-pins check-model pin-file
 
 # HAND-OFF
-# The hand-off is collected from the final layouts and views already built. Nothing here
-# names them as prerequisites, so that a hand-off never starts the layout flow again.
+# The hand-off is collected from the final layouts and views. On a clean checkout they are built
+# first; after make signoff their content stamps are current and nothing is built again.
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK  ?= $(CHECKS)/handoff
 HANDOFF_MODES  = func shift
@@ -13,7 +13,7 @@ HANDOFF_INPUTS = $(TOP)/final/fmu.gds $(TOP)/final/final.def $(TOP)/final/final.
   $(PART)/final/fmu_part.gds $(PART)/final/final.v $(PART)/final/fmu_part.spef \
   $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
 
-handoff-folder:
+handoff-folder: gds-part views-part gds-top views-top
 	@for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: $$file is missing, so the layouts or views are not built"; exit 1; }; \
 	done
