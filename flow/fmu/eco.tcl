@@ -47,7 +47,11 @@ file mkdir $out
 
 set eco_rounds 3
 set eco_setup_margin 10                ;# ps past zero, for the next route's movement
-set eco_hold_margin 5
+# The sign-off's own extraction read five scan hops into the channels' flops
+# up to 7.4 ps worse in hold than this stage's, which had left them at +4.9 ps.
+# Hold is therefore held to 8 ps here, and repaired to 10.
+set eco_hold_floor 8.0
+set eco_hold_margin 10
 
 proc extract_for_eco {out round corners} {
   extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
@@ -187,7 +191,7 @@ for {set round 1} {1} {incr round} {
   set line [format "round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
   puts $line
   lappend log $line
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= $eco_hold_floor} {
     break
   }
   if {$round > $eco_rounds} {
