@@ -3,19 +3,19 @@ fmu,bench_merge_sets_per_cycle,8
 fmu,bench_resolve_cycles,128
 fmu,bench_window_end_ns,387.7
 fmu,bench_window_start_ns,25
-fmu,cell_area_um2,7194.11
+fmu,cell_area_um2,4744.52
 fmu,core_area_um2,125019
 fmu,die_area_um2,126645
 fmu,excepted_endpoints,310
 fmu,exceptions,12
-fmu,hold_slack_ns,0.009285
+fmu,hold_slack_ns,8e-05
 fmu,max_delays_ns,0.9
 fmu,period_ns,0.909
-fmu,power_mw,547.68
-fmu,setup_slack_ns,0.031983
+fmu,power_mw,541.629
+fmu,setup_slack_ns,0.030348
 fmu,synth_cells,16550
 fmu,timed_endpoints,28516
-fmu,wire_length_um,753353
+fmu,wire_length_um,732675
 fmu_part,bench_merge_sets_per_cycle,8
 fmu_part,bench_resolve_cycles,128
 fmu_part,bench_window_end_ns,387.7
