@@ -331,15 +331,16 @@ Clocks are gated at two levels.
 Skew is held to 100 ps over all register and macro clock pins of ``clk_core`` in the flat design, at each corner. We
 share it as 50 ps inside a partition and 50 ps for the top's balance against the partitions' insertion delay. The top's
 share is the spread of its own register clock pins and of each partition's clock pin plus that partition's mean
-insertion delay from its timing view. The partition's routed tree reads 17 to 22 ps. The top's tree builder reports
-27.5 ps of its own skew and up to 37.6 ps more from routing; it takes no notice of a clock wire estimate
-(``set_wire_rc -clock``), of ``-max_skew``, ``-useful_skew`` or ``-apply_ndr`` here, each of which left its
-tree unchanged. Of six routed tops, five read 45 to 54 ps at their worst corner and one 74.6 ps: the earliest sinks
-are collection FIFO flops in the strip, the latest a leaf cluster of ``u_activity`` flops in a channel, at the end of a
-chain of BUFx4 buffers on long wires. The split stayed at 30 and 70 for one pass, and is back at 50 and 50. The top's
-ECO stage now balances the routed tree first: at the fast corner, the buffers on the clock paths of flops clocked more
-than 42 ps after the earliest one, up to the first buffer shared with an early flop, become BUFx12f. On this pass's
-top that took six buffers, and the share reads 47.4, 42.9 and 43.5 ps (slow, typical, fast). The top's final stage
+insertion delay from its timing view. The partition's routed tree reads 17 to 22 ps. The top's tree builder took no notice of a clock wire estimate
+(``set_wire_rc -clock``), of ``-max_skew``, ``-useful_skew`` or ``-apply_ndr``, each of which left its tree unchanged.
+Of six routed tops before the hold and noise fixes of the closing layouts, five read 45 to 54 ps at their worst corner
+and one 74.6 ps: the earliest sinks were collection FIFO flops in the strip, the latest a leaf cluster of
+``u_activity`` flops in a channel, at the end of a chain of BUFx4 buffers on long wires. The top's ECO stage therefore
+balances the routed tree first: at the fast corner, the buffers on the clock paths of flops clocked more than 42 ps
+after the earliest one, up to the first buffer shared with an early flop, become BUFx12f. Since the top's repairs no
+longer fill the strip and channels with noise and hold buffers, the tree builder's own tree meets the share. On the
+closing run's top it reads 42.7, 30.6 and 33.3 ps (slow, typical, fast) in the flow's final report, and the balance
+changed nothing. The top's final stage
 writes a skew over its share to its report and goes on, and the partition's stops on one.
 
 Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
@@ -486,12 +487,58 @@ die and this section are corrected. The design is not padded to reach a size.
      - 505.0 x 252.7 um
    * - block cells
      - about 215,000
-     - about 185,000 after synthesis, 8 x 21,300 + 33,500 after placement with repair buffers (taps aside)
+     - about 185,000 after synthesis, 8 x 21,300 + 33,500 after placement with repair buffers (taps aside); 214,050
+       in the final layouts (Final size)
 
 The partition came in 21% under its estimate even at four slots. The top came in 74% over at first, because its
 6,200 flops (two 1,024-bit intake entries, eight 130-bit transport registers and a nine-beat collection FIFO of 256
 bits) each had a hold multiplexer. Gating those registers by their writes took it to 16,528 cells, 10% over.
 The estimates above are corrected to these figures, and nothing was added or removed to approach them.
+
+Final size
+~~~~~~~~~~
+
+``make cell-breakdown`` sorts each level's final cells by the step that added them. On the closing run's layouts
+(``2026-12-25-release``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - partition
+     - top
+   * - after synthesis
+     - 19,013
+     - 16,550
+   * - final, taps and tie cells aside
+     - 22,275
+     - 31,726
+   * - of which hold repair
+     - 2,172 (1,406 functional, 493 scan hops, 273 ports)
+     - 6,238 (3,137 scan hops, 3,035 ports, 66 others)
+   * - setup repair
+     - 941
+     - 3,367
+   * - design repair (slew, wire length, ``scan_en`` tree)
+     - 1
+     - 2,867
+   * - port buffers
+     - 190
+     - 1,443
+   * - clock tree
+     - 160
+     - 1,419
+   * - tie cells, taps
+     - 515, 1,736
+     - 4, 11,865
+
+The block holds 8 x 22,790 + 31,730 = 214,050 cells with tie cells and without taps, near the planned 215,000. The
+top's hold buffers sit at the intake's ports and on scan hops. The intake's flops are behind two clock gates and are
+clocked about 40 ps (fast) and 75 ps (slow) after the mean arrival from which the input budget counts, so each
+``in_data`` bit takes about three hold buffers. The ECO stage adds 1,523 more, mostly on scan hops into the channels'
+flops, to hold 8 ps where the sign-off's extraction reads those hops up to 7.4 ps worse than the flow's. An earlier top added 43,283 cells, most of them noise buffers after
+global routing and hold buffers against placement estimates; the run record ``2026-12-25-top-cells`` gives that
+breakdown and the fixes.
 
 The partition's outline follows from its synthesized area. The core is (cell area x 1.02 for placement growth + taps +
 macros) / 0.54, and its width exceeds its height by 25 um so that the die stays at 2:1 with a 56 um strip, 12 um
@@ -638,8 +685,13 @@ The M9, M8 and M7 straps are sized from these 25 bumps a rail. Each bump feeds t
 20 um pad along the pad's length; the top's floorplan writes a feed point every 2 um on each such strap into the bump
 file that the IR analysis takes as its sources. M8 and M9 have a 1.96 um strap of each net every 6 um, the most that
 the deck's 2 um width limit and 1 um wide-metal spacing allow, and M7 a 0.544 um strap of each net every 10.8 um.
-Single feed points on 1.6 um straps 12.5 um apart read 7.8% and 8.6% once the partitions' power was counted; M7
-straps every 5.4 um pushed the top's clock skew from about 50 to 80 ps, since its clock crosses the partitions on M7.
+Single feed points on 1.6 um straps 12.5 um apart read 7.8% and 8.6% once the partitions' power was counted.
+
+The IR analysis feeds each partition at the middle of its M6 pins, and with M7 every 10.8 um the top's worst drop sat
+there, at the outer partitions (1.84% VDD at p7, 1.76% VSS at p4). Over the back row the M7 straps now come every
+5.4 um, in a grid of each partition whose straps all join its M6 pins. The front row keeps 10.8 um, because the back
+row's buses and the clock of the channels cross it on M7: straps every 5.4 um there pushed the top's skew to 65 ps at
+the slow corner (run record ``2026-12-25-top-cells``).
 
 IR budget
 ~~~~~~~~~
@@ -668,6 +720,9 @@ macros. At 0.7 V that is 0.21 to 0.36 A a rail, about 9 to 14 mA a bump. The sig
 to the register-file view's own power at the workload's activity, so each macro draws about 7 mW in its IR analysis
 (56 mW of the partition's 65 mW); the grid is sized for that larger figure.
 
+On the closing run's layouts the top reads 1.71% (VDD, at p3) and 1.67% (VSS, at p0), and the partition 0.37% and
+0.40%. Added and scaled to 1.25 times full load, that is 2.60% and 2.59% of the supply against the specification's 3%.
+
 Power targets
 -------------
 
@@ -679,22 +734,21 @@ Power targets
      - measured
    * - full load (``workload``)
      -
-     - 146.6 mW
+     - 137.4 mW
    * - idle, against full load
      - at most 15%
-     - 2.31 mW, 1.6%
+     - 1.99 mW, 1.4%
    * - quarter load, against full load
      - at most 40%
-     - 48.9 mW, 33.4%
+     - 44.5 mW, 32.4%
 
-These come from ``make check-power`` on the routed and extracted netlists of both levels, on the layouts of the
-partition's passing whole sign-off (run ``2026-12-25-part-signoff-3``) and the top's (run ``2026-12-25-top-signoff``). The
-window is the bench's, about 400 core cycles. The register-file model's view gave 389 mW of macro power at full load
-(excluded from these ratios), far above the 1.5 mW a macro (96 mW for 64) that the plan first took; see IR budget.
-
-The ratios are measured by the project's power script from the bench runs ``idle``, ``quarter`` and ``workload`` on the
-final netlists at the typical corner, with macro power excluded. With the gating above, idle traffic clocks little
-beyond the root gates, and a quarter load (two sets a cycle) clocks about a quarter of the stage registers.
+These come from ``make check-power`` on the routed and extracted netlists of both levels in the closing run
+(``2026-12-25-release``). The window is the bench's, about 400 core cycles. The ratios are measured from the bench runs
+``idle``, ``quarter`` and ``workload`` on the final netlists at the typical corner, with the register files' power
+excluded, since their view gives 389 mW at full load where the plan first took 1.5 mW a macro (see IR budget). With the
+gating above, idle traffic clocks little beyond the root gates, and a quarter load (two sets a cycle) clocks about a
+quarter of the stage registers. ``make power-report`` gives each level's and the block's power at each load, split
+into internal, switching and leakage power and into standard cells, clock tree and register files.
 
 Test
 ----
@@ -722,27 +776,91 @@ The sign-off command judges everything that it measures, at both levels. The pro
 - the idle and quarter-load power ratios
 - no macro enable raised without an access (a bench assertion)
 - scan shift through all chains on the final netlist
-- a short four-state simulation in which no control output is unknown after reset
+- a short four-state simulation in which no control output is unknown after reset, through each reset alone and both
+  together, on the RTL and on the final netlists of both levels
+- the bench's ``bist`` run on the whole final netlist (the top with its eight partitions), and its ``bist_stuck`` run
+  with the stuck bits in each partition in turn, which must fail in that partition alone
+- the top's timing model against flat timing of the final netlists, port by port and corner by corner
+- power of each level and of the block at idle, quarter and full load (``make power-report``)
+- equivalence proofs of the surviving mutants that the checker settles (``make mutant-proofs``)
 - the design at ``SURFACE_SLOTS`` = 2 and 4 (``scripts/slots_check.sh``)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant draw at the top catches 26 of 30 (bar 85%) and 18 of 20 in control logic (bar 70%) with the
-bench as it stands. The survivors are listed here, each with what was read of it; the prover settled none of them,
-and no test was written that reaches them.
+The sign-off's mutant draws catch 26 of 30 at each level (bar 85%), and 18 of 20 (top) and 17 of 20 (partition) in
+control logic (bar 70%). The 13 survivors are listed here with their answers. A new bench run was not possible: the
+sign-off's design check allows 12 runs, and both levels have 12, and a bench that reaches inside the design fails its
+bench check. One check was added to the ``bist`` run instead (STATUS shows BIST_DONE and BIST_FAIL cleared while a
+run is busy). ``make mutant-proofs`` runs the equivalence checker on each proved mutant's patch (tests/mutants/)
+against the RTL from a 16-edge reset, and must find its case patch different. Only exit 0 counts as proved.
 
-- A colour select in the blend (``g_slot[0]`` taking the colour of record 2 while record 2 is not matched). Read as
-  unreachable: slot 0 takes record 2 only when records 0 and 1 are gone, and a set that removes them is nearer than
-  record 2, so it becomes slot 0 itself.
-- The P2 stage gate's enable held at 1 in one partition. P2's registers then load in every cycle, which changes power
-  only; the register files' clock pins are ahead of the stage gates, so the bench cannot count P2's edges.
-- The BIST status bit of one partition taken as cleared from the start. It shows for about three core cycles after a
-  BIST start, while the partition still shows its previous done level; a register read cannot come that soon.
-- The register port's read data reloaded while ``reg_ack`` is 1. The core holds its read data until the request falls,
-  so the reload takes the same value.
-- (control draw) STATUS.BIST_FAIL updated outside a BIST run, where the partitions' fail bits are steady, and one
-  partition's BIST read compare not cleared by reset, which the next start clears before any compare.
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - answer
+     - result
+   * - fmu_part 98 (control)
+     - the BIST element counter resets to 3'b100
+     - proof, BIST engine
+     - equivalent
+   * - fmu_part 106 (control)
+     - the BIST read compare ignores ``rst_n``
+     - proof, BIST engine with every later reset held 16 edges and outputs held low during a reset
+     - equivalent
+   * - fmu_part 109 (control)
+     - ``finish`` ignores ``read_issued``
+     - proof, BIST engine
+     - equivalent
+   * - fmu 102 (control)
+     - one partition's BIST read compare ignores reset (``!rst_n`` stuck at 0)
+     - proof, as for 106
+     - equivalent
+   * - fmu_part 8
+     - the BIST clock gate's test enable stuck at 1
+     - power only; partition proof
+     - open: undecided after three 10-minute tries
+   * - fmu 10
+     - one partition's P2 gate enable stuck at 1
+     - power only, and the register files' clock pins are ahead of the stage gates, so the bench cannot count P2's
+       edges; partition proof
+     - open: undecided in 600 s
+   * - fmu_part 20
+     - the P3 gate always enabled
+     - partition proof
+     - open: the only difference is a register file's write address while its write enable is low
+   * - fmu_part 23
+     - ``lowest[2][0]`` forced to 0 in the merge
+     - unreachable with eight samples; merge proof
+     - open: different only with free module inputs
+   * - fmu_part 26
+     - ``blend_slot[1]`` ignores ``matched[2]``
+     - a matched record 2 always stays in slot 2; partition proof
+     - open: different only with free register-file read data
+   * - fmu 9
+     - slot 0 of one blend takes record 1's unmatched colour with its bit 7 set
+     - unreachable: record 0 must be evicted, and the nearest of five candidates cannot hold the fewest of eight
+       samples; blend proof
+     - open: different only with free module inputs
+   * - fmu 11
+     - ``cleared_q[3]`` stuck at 1
+     - the ``bist`` run now reads STATUS at its earliest legal time, 55 core cycles after a start; the mutant shows 2
+       to 4 cycles after it
+     - open
+   * - fmu 13
+     - the register port's read data reloads while ``reg_ack`` is 1
+     - the bench checks that ``reg_rdata`` is steady while ``reg_ack`` is 1, and the core holds its data until the
+       request falls; proof
+     - open: different only with free core data
+   * - fmu 90 (control)
+     - STATUS.BIST_FAIL updated outside a BIST run
+     - sequencer proof
+     - open: different only with a free BIST fail input; no proof on the whole top was tried
+
+Nine survivors stay open. Each is read as reachable only through inputs that the design never gives, or as a change
+of power alone, but the checker did not prove it, so each counts as a survivor.
 
 RTL status
 ----------
