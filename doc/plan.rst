@@ -721,7 +721,7 @@ to the register-file view's own power at the workload's activity, so each macro 
 (56 mW of the partition's 65 mW); the grid is sized for that larger figure.
 
 On the closing run's layouts the top reads 1.71% (VDD, at p3) and 1.67% (VSS, at p0), and the partition 0.37% and
-0.40%. Added and scaled to 1.25 times full load, that is 2.60% and 2.59% of the supply against the specification's 3%.
+0.40%. Added and scaled to 1.25 times full load, that is 2.60% and 2.58% of the supply against the specification's 3%.
 
 Power targets
 -------------

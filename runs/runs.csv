@@ -15,3 +15,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-top-cells-4,2026-12-25,working tree,fmu,power and IR,29.8,0,5.0,0,,,,2026-12-25-top-cells.rst
 2026-12-25-top-cells-5,2026-12-25,working tree,fmu,final (flow report),21.9,0,5.1,0,,,,2026-12-25-top-cells.rst
 2026-12-25-top-cells-6,2026-12-25,8c05da2,fmu,power and IR,26.1,0,4.9,0,,,30203,2026-12-25-top-cells.rst
+2026-12-25-release-top-1,2026-12-25,e09c805,fmu,whole sign-off (stopped: hold failed),,,-2.4,0,,,30207,2026-12-25-release.rst
+2026-12-25-release-part,2026-12-25,e09c805,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-release.rst
+2026-12-25-release-top,2026-12-25,c9369a1,fmu,whole sign-off,30.3,0,0.08,0,0,4745,31730,2026-12-25-release.rst
