@@ -22,7 +22,7 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
      - All register-port pins are registered in ``clk_reg`` flops beside the west pins, and crossings run flop to flop.
      - the early sign-off of ``fmu`` (``make early-top``)
      - early sign-off of ``fmu`` passed (constrained, exceptions, sdc); routed timing and crossings passed in the top's
-       whole sign-off (run ``2026-12-25-top-signoff``)
+       whole sign-off (run ``2026-12-25-release-top``)
    * - R2
      - The core set done for an ID read and ``rst_core_n`` fell 1 ns later. A ``clk_reg`` edge that had already sampled
        done raised ``reg_ack`` about 5 ns later, with the read data cleared, while the core was in reset.
@@ -58,17 +58,18 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
        budget.
      - ``collide``, placed timing of the P2 loop
      - ``collide`` passes; the placed P2 loop had +116 ps at the slow corner, and the routed partition passed its
-       timing in its whole sign-off (run ``2026-12-25-part-signoff-3``)
+       timing in its whole sign-off (run ``2026-12-25-release-part``)
    * - R6
      - The strip was sized for about 500 crossing wires. A beat from an odd row sends the four left lanes to right
        partitions and the four right lanes to left ones at full rate, 1,024 data wires (2,048 if each partition mux
        reads both intake entries). A 30 um strip has 625 M4 and 469 M6 tracks, 94% used before local routing.
      - high
      - Entry select per lane and pre-select per half bring the count to about 1,030. The strip grows to 56 um and
-       the die to 486 x 243 um, with 110 x 85 um partitions.
+       the die to 486 x 243 um, with 110 x 85 um partitions (503.28 x 251.64 um and 114.48 x 89.64 um once sized from
+       the first synthesis).
      - the top's first global route, ``workload`` (beats from odd rows at full rate)
      - global route after the top's placement had no overflow; the routed top has no router marker and passed the
-       sign-off's routing check (run ``2026-12-25-top-signoff``)
+       sign-off's routing check (run ``2026-12-25-release-top``)
    * - R7
      - With ``SURFACE_SLOTS`` = 4 a fourth insert took a 2-bit count from 3 to 0, and the pixel read as empty.
      - medium
@@ -101,7 +102,7 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
        section Power grid and IR).
      - the IR analysis of the first full sign-off pass, with these bumps as sources (planned)
      - bumps written as one checkerboard grid by the top's floorplan; with the partitions' power counted, the top's
-       static drop is 1.84% (VDD) and 1.76% (VSS) against 1.9% (run ``2026-12-25-top-signoff``)
+       static drop is 1.71% (VDD) and 1.67% (VSS) against 1.9% (run ``2026-12-25-release-top``)
    * - S3
      - The arbiter could grant one lane from both intake entries, while the crossbar carries one. Beat A sent lanes
        0 to 3 and 4 to 7 to partitions 0 to 3, and beat B lanes 4 to 7 to partitions 4 to 7. With A's and B's lanes 4

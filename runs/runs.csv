@@ -18,3 +18,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-release-top-1,2026-12-25,e09c805,fmu,whole sign-off (stopped: hold failed),,,-2.4,0,,,30207,2026-12-25-release.rst
 2026-12-25-release-part,2026-12-25,e09c805,fmu_part,whole sign-off,32.4,0,7.1,0,0,3215,22790,2026-12-25-release.rst
 2026-12-25-release-top,2026-12-25,c9369a1,fmu,whole sign-off,30.3,0,0.08,0,0,4745,31730,2026-12-25-release.rst
+2026-12-25-release-top-r,2026-12-25,3cca1a5,fmu,release run,30.3,0,0.08,0,0,4745,31730,2026-12-25-release.rst
+2026-12-25-release-part-r,2026-12-25,3cca1a5,fmu_part,release run,32.4,0,7.1,0,0,3215,22790,2026-12-25-release.rst
