@@ -59,7 +59,6 @@ module fmu_part
   logic p2_clk;
   logic p3_clk;
   logic copy_clk;
-  logic occupancy_clk;
   logic resolve_clk;
   logic bist_clk;
   logic read_stage_enable;
@@ -67,7 +66,6 @@ module fmu_part
   logic p2_enable;
   logic p3_enable;
   logic copy_enable;
-  logic occupancy_enable;
   logic resolve_enable;
   logic bist_enable;
 
@@ -111,13 +109,6 @@ module fmu_part
     .enable      (copy_enable),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
-  );
-
-  fmu_clock_gate u_gate_occupancy (
-    .clk         (clk_core),
-    .enable      (occupancy_enable),
-    .test_enable (scan_en),
-    .gated_clk   (occupancy_clk)
   );
 
   fmu_clock_gate u_gate_resolve (
@@ -262,6 +253,7 @@ module fmu_part
   // P1 BYPASS
   // A set in P0 at edge t is written at t+5, so a later set to its pixel reads stale records for four cycles.
   // Distance 1 is taken inside the merge loop; 2, 3 and 4 come from P2, P3 and the write copy, newest first.
+  // A slot past the pixel's record count is read as zeros, so that stale records do not switch the pipeline.
   logic [COUNT_W-1:0]  occupancy;
   logic                p1_valid;
   logic [PIXEL_W-1:0]  p1_pixel;
@@ -295,9 +287,10 @@ module fmu_part
         bypass_record[i] = p3_record[i];
       end else if (hit_copy) begin
         bypass_record[i] = RECORD_W'(copy_record[i]);
-      end else begin
+      end else if (live) begin
         bypass_record[i] = read_data[i];
-        bypass_record[i][REC_COV_LSB +: 8] = live ? read_data[i][REC_COV_LSB +: 8] : '0;
+      end else begin
+        bypass_record[i] = '0;
       end
     end
   end
@@ -531,7 +524,12 @@ module fmu_part
 
   // WRITE COPY
   // The record written at the last edge is kept one more cycle for the distance-4 bypass and P3's colours.
-  assign copy_enable = p3_valid;
+  // It is loaded only when one of its two readers follows: the merge now in P0 on the same pixel, or the
+  // set in P1 that found this record in P2. Resolve and BIST reads find the pipeline empty.
+  logic copy_wanted;
+
+  assign copy_wanted = (p0_valid && read_address_q == p3_pixel) || (p1_valid && p1_copy_color);
+  assign copy_enable = p3_valid && copy_wanted;
 
   always_ff @(posedge copy_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -544,7 +542,7 @@ module fmu_part
     if (!rst_q) begin
       copy_valid <= 1'b0;
     end else begin
-      copy_valid <= p3_valid;
+      copy_valid <= copy_enable;
     end
   end
 
@@ -553,8 +551,7 @@ module fmu_part
   logic               occupancy_clear;
   logic [COUNT_W-1:0] write_count;
 
-  assign occupancy_clear  = (rd_resolve && rd_last) || bist_finish;
-  assign occupancy_enable = p3_valid || occupancy_clear || !rst_q;
+  assign occupancy_clear = (rd_resolve && rd_last) || bist_finish;
 
   always_comb begin
     write_count = '0;
@@ -564,8 +561,9 @@ module fmu_part
   end
 
   fmu_part_occupancy u_occupancy (
-    .clk         (occupancy_clk),
+    .clk         (clk_core),
     .rst_n       (rst_q),
+    .scan_en     (scan_en),
     .clear       (occupancy_clear),
     .write       (p3_valid),
     .write_pixel (p3_pixel),
