@@ -202,7 +202,7 @@ for {set round 1} {1} {incr round} {
   set before [placed_cells]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}[hook_args repair_hold]
+  repair_hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}[hook_args repair_hold]
 
   # Unchanged cells are locked while the new and resized ones are legalized.
   set locked {}

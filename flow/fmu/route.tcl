@@ -113,7 +113,7 @@ foreach corner $corners {
 read_constraints $constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -setup_margin 20 -hold_margin 5 {*}[hook_args repair_hold]
+repair_hold -setup_margin 20 -hold_margin 5 {*}[hook_args repair_hold]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -51,11 +51,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 # again now that the tree exists.
 set ::clock_tree_built 1
 read_constraints $constraints
-# Hold is repaired 5 ps past zero, since flat timing across the hierarchy
-# reads hold inside a partition 4 to 6 ps worse than the partition alone.
+# Hold waits for global routing, since the placement estimates read it worse
+# and padded paths that met once routed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
 
 detailed_placement
 check_placement -verbose
