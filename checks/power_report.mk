@@ -28,3 +28,26 @@ power-report-bad:
 	  --tables tests/cases/power_report_unread_line $(POWER_REPORT_ARGS) > $(POWER_REPORT_DIR)/bad/unread_line.log; \
 	  status=$$?; cat $(POWER_REPORT_DIR)/bad/unread_line.log; \
 	  test $$status -ne 0 && grep -q "FAIL: unread line" $(POWER_REPORT_DIR)/bad/unread_line.log
+
+# POWER BREAKDOWN
+# Full-load power of the standard cells and the clock tree by unit and class, from the power report's
+# workload run on the same netlists, at the typical corner with leakage at the slow one as well.
+POWER_BREAKDOWN_DIR ?= $(BUILD)/power_breakdown
+POWER_BREAKDOWN_ARGS = --top-netlist $(BUILD)/fmu/final/final.v --part-netlist $(BUILD)/fmu_part/final/final.v \
+  --top-spef $(BUILD)/fmu/final/fmu.spef --part-spef $(BUILD)/fmu_part/final/fmu_part.spef --platform $(PLATFORM)
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown: power-breakdown-bad
+	python3 scripts/power_breakdown.py --work $(POWER_REPORT_WORK) --tables $(POWER_BREAKDOWN_DIR)/tables \
+	  $(POWER_BREAKDOWN_ARGS) --pnr "$(PNR)" --timeout $(CHECK_TIMEOUT) \
+	  --title "commit $$(git rev-parse --short HEAD)" --out $(POWER_BREAKDOWN_DIR)/breakdown.txt
+
+# A table with a line that cannot be read must fail.
+power-breakdown-bad:
+	@mkdir -p $(POWER_BREAKDOWN_DIR)/bad
+	python3 scripts/power_breakdown.py --typical tests/cases/power_breakdown_unread_line/workload.TT.tsv \
+	  --slow tests/cases/power_breakdown_unread_line/workload.SS.tsv $(POWER_BREAKDOWN_ARGS) \
+	  --out $(POWER_BREAKDOWN_DIR)/bad/breakdown.txt > $(POWER_BREAKDOWN_DIR)/bad/unread_line.log; \
+	  status=$$?; cat $(POWER_BREAKDOWN_DIR)/bad/unread_line.log; \
+	  test $$status -ne 0 && grep -q "FAIL: unread line 4 in" $(POWER_BREAKDOWN_DIR)/bad/unread_line.log
