@@ -235,8 +235,8 @@ slow Liberty at a moderate slew and load, and are estimates.
 The 5% derate on the clock paths acts only below their common point and is left out of this table. It is small
 between flops under one gate, and the placed timing of the P2 loop shows what it takes.
 
-The macro has only a typical view (0.7 V, 25 C), so we add 10% to its delays and setup at the slow corner. Figures that
-rest on the macro are estimates until a slow view exists.
+The macro has only a typical view (0.7 V, 25 C), which serves every corner, so we add 10% to its delays and to its setup
+and hold times. Figures that rest on the macro are estimates until a slow view exists.
 
 .. list-table::
    :header-rows: 1

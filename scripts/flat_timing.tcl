@@ -89,12 +89,14 @@ puts "parasitics read after [expr {[clock seconds] - $start}] s"
 
 # CONSTRAINTS
 # The top's SDC never sees the register file, which sits inside the partitions, so its typical-only
-# derate is added here as the partition's own SDC gives it.
+# derates are added here as the partition's own SDC gives them.
 set ::clock_tree_built 1
 read_sdc $sdc
 if {[llength $macros] > 0} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro_master]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro_master]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
 
 puts "constraints read after [expr {[clock seconds] - $start}] s"

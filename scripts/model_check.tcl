@@ -123,11 +123,13 @@ if {$model_late_derate eq "" || $model_output_load eq ""} {
 }
 
 # The register files sit inside the partitions, out of the top SDC's sight, so their typical-only
-# derate is added here as the partition's own SDC gives it. Uncertainty is left out, as the
+# derates are added here as the partition's own SDC gives them. Uncertainty is left out, as the
 # model leaves it out.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name == $macro_master"]] > 0} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro_master]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro_master]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
