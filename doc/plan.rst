@@ -236,7 +236,8 @@ The 5% derate on the clock paths acts only below their common point and is left 
 between flops under one gate, and the placed timing of the P2 loop shows what it takes.
 
 The macro has only a typical view (0.7 V, 25 C), which serves every corner, so we add 10% to its delays and to its setup
-and hold times. Figures that rest on the macro are estimates until a slow view exists.
+time. Its 50 ps hold time is taken as the view gives it, since hold binds at the fast corner, where a typical hold time is
+the longer one. Figures that rest on the macro are estimates until a slow view exists.
 
 .. list-table::
    :header-rows: 1

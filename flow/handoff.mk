@@ -125,7 +125,7 @@ HANDOFF_NOTES = \
 HANDOFF_REMARKS = \
   --remark "Parasitics: the platform has one set of RC rules and no minimum or maximum set, so each level has one extraction, which serves the slow, typical and fast corners." \
   --remark "Constraints: port delays count from the clock arrival at the register pin named by -reference_pin, in the netlist fmu.v." \
-  --remark "Timing models: setup and hold arcs hold the block's derates (5%, and 10% on the register files' delays, setup and hold), delay arcs do not and take the chip's derates."
+  --remark "Timing models: setup and hold arcs hold the block's derates (5%, and 10% on the register files' delays and setup), delay arcs do not and take the chip's derates."
 
 handoff: handoff-gds handoff-views handoff-sdc handoff-pins
 	@python3 scripts/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --block fmu --out $(HANDOFF_DIR)/MANIFEST.csv \

@@ -95,7 +95,6 @@ read_sdc $sdc
 if {[llength $macros] > 0} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro_master]
-  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
 

@@ -128,7 +128,6 @@ if {$model_late_derate eq "" || $model_output_load eq ""} {
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name == $macro_master"]] > 0} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro_master]
-  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
 set_propagated_clock [all_clocks]

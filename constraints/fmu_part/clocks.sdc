@@ -29,9 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The register file has a typical view only, so its own delays and checks carry 10% in place of 5%.
-# The timer scales setup by the late check factor and hold by the early one, so both are 1.10 (55 ps), since 0.90 would relax the hold.
+# The register file has a typical view only, so its own delays and its setup time carry 10% in place of 5%.
+# Its hold time is left as the view gives it. Hold binds at the fast corner, where a typical hold time
+# is already the longer one, and a factor below 1 would shorten it.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
