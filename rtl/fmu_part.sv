@@ -641,6 +641,17 @@ module fmu_part
     end
   end
 
+  // GATE AND STATUS CHECKS
+  // A stage gate opens only for its own valid data, a BIST write or scan shift.
+  p2_gate_with_valid : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
+    p2_enable |-> (p1_valid || scan_en));
+
+  p3_gate_with_valid : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
+    p3_enable |-> (p2_valid || bist_write_request || scan_en));
+
+  bist_gate_test_in_scan : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)
+    u_gate_bist.test_enable == scan_en);
+
   // MACRO ENABLE CHECKS
   // Each enable must match the access flags of its own stage, which are registered apart from it.
   read_enable_with_access : assert property (@(posedge clk_core) disable iff (rst_q !== 1'b1)

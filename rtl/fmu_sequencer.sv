@@ -140,4 +140,10 @@ module fmu_sequencer
   a_one_state:       assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       (state_flags != '0) && ((state_flags & (state_flags - 1'b1)) == '0));
 
+  // A partition may show the done level of its last run, so it is cleared only after a low done.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_cleared_check
+    a_cleared_after_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                          $rose(cleared_q[p]) |-> $past(bist_run_q && !bist_done[p]));
+  end
+
 endmodule
