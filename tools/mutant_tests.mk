@@ -3,6 +3,7 @@
 # it, with assertions on, and the named run must stop on the named assertion. The real RTL must pass
 # the same run.
 .PHONY: mutant-tests
+.PRECIOUS: $(MUTANT_TEST_DIR)/%/exit
 
 MUTANT_TEST_DIR = $(BUILD)/mutant_tests
 MUTANT_RUN      = +test=bist
