@@ -3,9 +3,9 @@
 # it, with assertions on, and the named run must stop on the named assertion. The real RTL must pass
 # the same run.
 .PHONY: mutant-tests
-.PRECIOUS: $(MUTANT_TEST_DIR)/%/exit
 
 MUTANT_TEST_DIR = $(BUILD)/mutant_tests
+.PRECIOUS: $(MUTANT_TEST_DIR)/%/exit
 MUTANT_RUN      = +test=bist
 
 # SURVIVORS AND THEIR ASSERTIONS
