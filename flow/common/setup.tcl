@@ -50,6 +50,29 @@ proc set_layer_parasitics {} {
   source $::env(PLATFORM)/setRC.tcl
 }
 
+# EXTRACTION
+# Routed layouts are extracted by OpenROAD's own extractor in a session of its
+# own, from a DEF, with the platform's rules and via values. The router's
+# extractor read the top's fast-corner hold paths up to 8.6 ps better than the
+# sign-off. The platform's rules hold a single model, so one SPEF serves every
+# scene.
+set ::extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
+proc extract_routed {def spef scenes lefs} {
+  set ::env(EXTRACT_DEF) [file normalize $def]
+  set ::env(EXTRACT_SPEF) [file normalize $spef]
+  set ::env(EXTRACT_LEFS) [lmap lef $lefs {file normalize $lef}]
+  set log [file rootname $spef]_extract.log
+  file delete $spef
+  if {[catch {exec [env_or EXTRACTOR openroad] -no_init -no_splash -threads $::env(THREADS) -exit $::extract_script >& $log}] ||
+      ![file exists $spef]} {
+    error "extraction of $def failed, see $log"
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $spef
+  }
+}
+
 # CONSTRAINTS
 
 # An SDC object query that matches nothing is only a warning in the timer, so the

@@ -47,19 +47,16 @@ file mkdir $out
 
 set eco_rounds 3
 set eco_setup_margin 10                ;# ps past zero, for the next route's movement
-# The sign-off's own extraction read five scan hops into the channels' flops
-# up to 7.4 ps worse in hold than this stage's, which had left them at +4.9 ps.
-# Hold is therefore held to 8 ps here, and repaired to 10.
-set eco_hold_floor 8.0
-set eco_hold_margin 10
+# The extraction gives the sign-off's parasitics, and this stage's hold read
+# within 0.6 ps of the sign-off's at each corner on the release layout. The
+# floor covers that and the timer's own spread.
+set eco_hold_floor 1.0
+set eco_hold_margin 3
 
 proc extract_for_eco {out round corners} {
-  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-  write_spef $out/round_$round.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/round_$round.spef
-    read_spef -corner shift_$corner $out/round_$round.spef
-  }
+  write_def $out/round_$round.def
+  extract_routed $out/round_$round.def $out/round_$round.spef [concat $corners [lmap corner $corners {string cat shift_ $corner}]] \
+    $::macro_lefs
   # The port delays follow the mean clock arrival on the extracted wires.
   read_constraints $::constraints
 }

@@ -55,13 +55,7 @@ write_def $out/final.def
 write_verilog -remove_cells {FILLER*} $out/final.v
 
 # EXTRACTION
-# One rules file serves every corner, and the SPEF is read for each corner on
-# its own, as sign-off reads it.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/$design.spef
-}
+extract_routed $out/final.def $out/$design.spef $corners $macro_lefs
 
 # The port delays follow the mean clock arrival, which the timer takes when
 # the constraints are read, so they are read again on the extracted wires.

@@ -102,12 +102,8 @@ save_stage $out/2_detailed.odb
 # Hold is repaired here first, on the extracted route. It keeps 20 ps of setup
 # slack, so that its buffers go on the branch to the hold end and not on a stem
 # that also feeds a late path. The touched nets are routed once more.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/routed.spef
-  read_spef -corner shift_$corner $out/routed.spef
-}
+write_def $out/detailed.def
+extract_routed $out/detailed.def $out/routed.spef [concat $corners [lmap corner $corners {string cat shift_ $corner}]] $macro_lefs
 # The port delays follow the mean clock arrival, which the timer takes when
 # the constraints are read, so they are read again on the extracted wires.
 read_constraints $constraints
