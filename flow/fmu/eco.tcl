@@ -47,10 +47,12 @@ file mkdir $out
 
 set eco_rounds 3
 set eco_setup_margin 10                ;# ps past zero, for the next route's movement
-# The extraction gives the sign-off's parasitics, and this stage's hold read
-# within 0.6 ps of the sign-off's at each corner on the release layout. The
-# floor covers that and the timer's own spread.
-set eco_hold_floor 1.0
+# The extraction gives the sign-off's parasitics. On the release layout this
+# stage's hold read within 0.6 ps of the sign-off's, and after an ECO at these
+# settings it read 1.2 ps (fast) and 1.5 ps (slow) better than one corner a
+# session, on port paths whose input delay rests on the mean clock arrival,
+# which this two-corner session takes once. The floor covers that.
+set eco_hold_floor 2.0
 set eco_hold_margin 3
 
 proc extract_for_eco {out round corners} {
