@@ -183,6 +183,77 @@ if {[llength $upsized] > 0} {
   route_in_detail $out balance
 }
 
+# RESET SYNCHRONIZERS
+# In shift, the reset inputs count from the mean clock arrival, and the core
+# reset's synchronizer clocks about 38 ps after it, so its removal check is
+# the top's narrowest. This two-corner session takes the mean once for both
+# corners and reads that check 7.7 ps better at the fast corner than the
+# sign-off does, so hold repair never reaches it. Each synchronizer's clear
+# pins therefore get a buffer of their own beside the flops, about 12 ps at
+# the fast corner, and the recovery and reset bounds have hundreds of ps.
+set reset_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set clear_pins {}
+foreach port $::asynchronous_inputs {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "RESETN"} {
+        dict lappend clear_pins [$net getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set reset_nets {}
+set reset_cells {}
+dict for {net insts} $clear_pins {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set location [list [microns [expr {[tcl::mathfunc::min {*}$xs]}]] [microns [expr {[tcl::mathfunc::min {*}$ys]}]]]
+  set pins [lmap inst $insts {get_pins [string map {\[ \\[ \] \\]} [$inst getName]]/RESETN}]
+  insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location $location -buffer_name reset_clear \
+    -net_name reset_clear
+  set clear_net [[[lindex $insts 0] findITerm RESETN] getNet]
+  lappend reset_nets [$block findNet $net] $clear_net
+  foreach iterm [$clear_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend reset_cells [$iterm getInst]
+    }
+  }
+  lappend log "reset synchronizer: a $reset_buffer on [llength $pins] clear pins of $net"
+}
+if {[llength $reset_nets] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $reset_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $reset_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  check_placement -verbose
+  route_in_detail $out reset
+}
+
 for {set round 1} {1} {incr round} {
   extract_for_eco $out $round $corners
   set setup [worst_slack -max]
