@@ -44,14 +44,13 @@ module fmu_part_resolve
 
   // WEIGHTED SUM
   // Empty slots hold colours that were never written, so their terms are left out rather than multiplied by zero.
-  // Merges pass through P1 between steps, so the sum's inputs are held at zero unless a step's records are there.
   logic [7:0]  covered;
   logic [3:0]  uncovered_count;
 
   always_comb begin
     covered = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      covered = covered | (load_sum ? records[i*RECORD_W + REC_COV_LSB +: 8] : '0);
+      covered = covered | records[i*RECORD_W + REC_COV_LSB +: 8];
     end
   end
 
@@ -61,7 +60,7 @@ module fmu_part_resolve
   logic [10:0] clear_part [4];
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_count
-    assign record_count[i] = load_sum ? counts[i*4 +: 4] : '0;
+    assign record_count[i] = counts[i*4 +: 4];
   end
 
   logic [10:0] record_part [SLOTS][4];
