@@ -26,11 +26,11 @@ proc read_libraries {macro_lefs macro_libs} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG* SDF*}
 }
 
-# Hold repair may use the delay cells, which stay barred for every other repair.
+# Hold repair may use the RVT delay cells, which stay barred for every other repair.
 # A delay cell gives a hold buffer's delay for a fraction of its input load and
 # area, so fewer cells switch with the data on each repaired path.
 proc repair_hold {args} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
   if {[llength $delay_cells] == 0} {
     error "no delay cells in the libraries"
   }
