@@ -46,7 +46,8 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
        that had already left P3.
      - high
      - A source for each distance. d = 4 comes from a copy of the record written on the previous edge, which also
-       gives P3 its colour at d = 2 (FMU plan, section Merge pipeline).
+       gives P3 its colour at d = 2 (FMU plan, section Merge pipeline). From release 1.1 the copy is loaded only when
+       one of these two readers follows.
      - ``collide`` (d = 1 to 5 against the model)
      - ``collide`` passes, in all eight partitions
    * - R5
@@ -126,3 +127,52 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
      - ``out_valid`` is forced low by the same reset signals as ``in_ready``.
      - ``reset_core``, ``reset_both``
      - ``reset_core`` and ``reset_both`` pass
+
+Release 1.1
+-----------
+
+Release 1.1 cuts full-load power in the partition: the occupancy table is clocked by pixel groups, the write copy is
+loaded only when it will be read, and slots past a pixel's record count are read as zeros. Hold is repaired with the
+RVT delay cells, and in the partition only after global routing. That change to the clock structure and the pipeline
+was reviewed in the same way, against the RTL at commit 068e974 and the flow at 060993b. The review compared the new
+partition with the old one at every edge in a harness of its own (18 seeds, about 1.9 million merges, no mismatch)
+and worked these cases without a fault: merges to one pixel at d = 1 to 5 with and without a count change, P3 colours
+taken from the copy, the first merge after reset, resets of 1 to 25 cycles in traffic, resolve and BIST, a resolve
+step or BIST start at the tightest legal gap to merges, a clear on the same edge as a write (excluded by the RTL's
+assertions ``resolve_when_idle`` and ``bist_when_idle``), inserts into slots that were not live, eviction on overflow,
+scan shift and capture through the 16 new gates, the occupancy gate enables' timing, and ``SURFACE_SLOTS`` of 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The resolve sum's inputs were held at zero unless ``load_sum``. Its registers load only with ``load_sum``, so
+       synthesis dropped the gating as don't-care logic: 5,000 cycles of merges without a resolve step toggled the
+       1,776 cells of the sum 756,696 times, against 756,438 before the change.
+     - power only
+     - The gating was taken back (commit 0451484), and the plan no longer claims it.
+     - synthesis of the partition (same netlist with and without it), ``make power-breakdown``
+     - closed
+   * - P2
+     - The RTL changed after its freeze, with no whole sign-off, run record or plan update behind it, and the plan's
+       d = 4 row and the partition's list of gates described the release 1.0 copy.
+     - documentation
+     - The plan, this table and the run records follow the change, and both levels are signed off again in one closing
+       call.
+     - the release 1.1 closing run (``2026-12-25-release-1.1``)
+     - see the run record
+   * - P3
+     - With the clock-tree stage's hold repair dropped, all of the partition's hold repair (about 1,700 buffers in the
+       earlier layouts) came after its last setup repair, with no setup margin and no ECO stage after it.
+     - timing
+     - The partition's hold repair keeps 5 ps of setup slack (commit 6645ab2), and frees only the RVT delay cells.
+     - the partition's routed timing in the closing run
+     - see the run record
+

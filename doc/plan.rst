@@ -100,13 +100,20 @@ the set is in P2, so that P3 itself only chooses among its own forwarded colours
 The occupancy flops of a pixel are written at the same edge as its macros, from P3, and read in P1, so the count
 follows its records through the same sources.
 
+The write copy is loaded only when one of its two readers follows: the merge in P0 on the same pixel, which takes it at
+d = 4, or the set in P1 that found this record in P2, whose P3 takes its colours from it. ``copy_valid`` follows the
+load, so a copy that was not loaded is never hit. Resolve steps and BIST runs start with the pipeline empty and never
+read it. A slot at or past the pixel's record count is read as zeros, not only with its coverage cleared, so that stale
+records do not switch P1 to P3 and the merge loop.
+
 Storage
 ~~~~~~~
 
 Each of the 128 pixels of a partition has ``SURFACE_SLOTS`` records of 128 bits, kept in depth order. A record is the
 sample set less its address. Slot s is held in two macros, one for each 64-bit half, addressed by the pixel index.
 Occupancy is kept in flops, a count of ``COUNT_W`` = $clog2(``SURFACE_SLOTS`` + 1) bits for each pixel, so a reset or a
-resolve clears the tile in one cycle.
+resolve clears the tile in one cycle. A write changes one pixel's count, so the flops are clocked by sixteen gates, one
+for each group of eight pixels, and a reset or a clear opens all of them.
 
 Merge loop
 ~~~~~~~~~~
@@ -323,7 +330,8 @@ Clocks are gated at two levels.
   an idle block, and a write to any other register wakes none. The bench counts these edges at the register files'
   clock pins, which are ahead of the stage gates (``idle`` and ``regs`` runs).
 - In a partition each pipeline stage's registers have a gate enabled by that stage's valid, and the resolve and BIST
-  logic have their own.
+  logic have their own. The write copy's gate opens only when the copy will be read, and the occupancy table has one
+  gate for each group of eight pixels, so a partition has 24 gates.
 - P0's gate must be enabled a cycle before its data arrives. The top sends ``ss_early_valid`` from the grant register,
   and it is registered at the partition pin, so that no gate enable crosses the boundary unregistered (FMU design
   review, R8).
