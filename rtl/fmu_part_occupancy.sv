@@ -51,4 +51,15 @@ module fmu_part_occupancy
 
   assign read_count = counts[read_pixel*COUNT_W +: COUNT_W];
 
+  // CLOCK CHECK
+  // A group loads on the rising edge of the partition clock, so its counts never change while the clock is
+  // low. The check watches the counts themselves, because a gate on the wrong edge still loads each write.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+    always @(g_group[g].count) begin
+      if (rst_n === 1'b1 || rst_n === 1'b0) begin
+        group_loads_on_rising_edge : assert (clk === 1'b1);
+      end
+    end
+  end
+
 endmodule
