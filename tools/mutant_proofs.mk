@@ -4,17 +4,18 @@
 # specification's shortest reset is 22 core cycles). Only exit 0 counts as proved.
 .PHONY: mutant-proofs mutant-proofs-open
 
+include tools/mutant_tests.mk
+
 MUTANT_DIR    = $(BUILD)/mutant_proofs
 MUTANT_BUDGET ?= 600
 
 # PROVED, AND THE CASE
-MUTANT_PROOFS = fmu_part-98 fmu_part-109 fmu_part-106 fmu-102
+MUTANT_PROOFS = fmu_part-97 fmu_part-109 fmu_part-106 fmu-102
 MUTANT_CASE   = case-element-1
 
 # NOT PROVED
-# Undecided on the whole partition, or different only under inputs that the module never gets in the
-# design: record contents, register handshakes, partition status.
-MUTANT_OPEN = fmu_part-8 fmu_part-20 fmu-10 fmu_part-26 fmu_part-23 fmu-9 fmu-11 fmu-13 fmu-90
+# Tried on the whole partition with the register file's model, and on the top with its partitions.
+MUTANT_OPEN = fmu_part-25 fmu_part-28 fmu-9 fmu-10 fmu-13 fmu-91
 
 # WHAT EACH PROOF COMPARES
 # The harnesses in tests/mutants/ stretch every later reset to 16 edges. The BIST one also holds the
@@ -46,56 +47,71 @@ proof_reset_$(1) = rst_n
 proof_job_$(1)   = $$(PART_PROOF_JOB)
 endef
 
-$(foreach name,fmu_part-98 fmu_part-109 $(MUTANT_CASE),$(eval $(call bist_proof,$(name))))
+$(foreach name,fmu_part-97 fmu_part-109 $(MUTANT_CASE),$(eval $(call bist_proof,$(name))))
 $(foreach name,fmu_part-106 fmu-102,$(eval $(call bist_reset_proof,$(name))))
-$(foreach name,fmu_part-8 fmu_part-20 fmu-10 fmu_part-26,$(eval $(call part_proof,$(name))))
+# The register file's model stands in for its cell, so the records read back are the ones written.
+PART_MODEL_FILES = $(PART_PROOF_FILES) models/fakeregfile_128x64.sv
 
-proof_top_fmu_part-23   = fmu_part_merge
-proof_files_fmu_part-23 = rtl/fmu_pkg.sv rtl/fmu_part_plane_match.sv rtl/fmu_part_merge.sv
-proof_top_fmu-9         = fmu_part_blend
-proof_files_fmu-9       = rtl/fmu_pkg.sv rtl/fmu_part_blend.sv
+define part_model_proof
+$(call part_proof,$(1))
+proof_files_$(1) = $$(PART_MODEL_FILES)
+proof_model_$(1) = yes
+endef
 
-proof_top_fmu-11   = fmu_sequencer
-proof_files_fmu-11 = rtl/fmu_pkg.sv rtl/fmu_sequencer.sv
-proof_clock_fmu-11 = clk
-proof_reset_fmu-11 = rst_n
-proof_top_fmu-90   = fmu_sequencer
-proof_files_fmu-90 = rtl/fmu_pkg.sv rtl/fmu_sequencer.sv
-proof_clock_fmu-90 = clk
-proof_reset_fmu-90 = rst_n
+$(foreach name,fmu_part-25 fmu_part-28 fmu-9,$(eval $(call part_model_proof,$(name))))
 
-proof_top_fmu-13   = fmu_reg_side
-proof_files_fmu-13 = rtl/fmu_sync.sv rtl/fmu_reset_sync.sv rtl/fmu_reg_side.sv
-proof_clock_fmu-13 = clk_reg
-proof_reset_fmu-13 = rst_reg_n
+# The top's two resets are each stretched to 16 edges of their own clock.
+define top_proof
+proof_top_$(1)   = fmu_top_reset
+proof_files_$(1) = $$(TOP_FILES) models/fakeregfile_128x64.sv tests/mutants/fmu_top_reset.sv
+proof_clock_$(1) = clk_core clk_reg
+proof_reset_$(1) = rst_core_n rst_reg_n
+proof_model_$(1) = yes
+proof_job_$(1)   = $$(PART_PROOF_JOB)
+endef
+
+$(foreach name,fmu-10 fmu-13 fmu-91,$(eval $(call top_proof,$(name))))
 
 # ONE PROOF
 # A module without registers is compared as logic alone. The checker refuses links and inputs in its
 # own folder, so it runs in the real folder with its inputs in in/.
-MUTANT_SYNTH_LIBS = $(foreach lib,$(call vt_libs,$(PART_VT)) $(MACRO_LIBS),--lib $(lib))
+MUTANT_SYNTH_LIBS = $(foreach lib,$(call vt_libs,$(PART_VT)) $(if $(proof_model_$*),,$(MACRO_LIBS)),--lib $(lib))
+MUTANT_EQ_LIBS    = $(if $(proof_model_$*),$(call vt_libs,RVT LVT SLVT),$(EQ_LIBS))
+MUTANT_MEMORY     = $(if $(proof_model_$*),--mem-max-bits 8192)
+
+# The register file's model is built without the bench's probes and injected faults, which synthesis
+# cannot take. Both sides read the same stripped copy.
+MODEL_STRIP = -e '/^  initial begin/,/^  end/d' -e '/^  always @(posedge [rw]clk) begin/,/^  end/d' \
+  -e 's/return stuck .*;/return 1'"'"'b0;/'
 
 mutant-proof-%: tests/mutants/%.patch
 	@rm -rf $(MUTANT_DIR)/$*
-	@mkdir -p $(MUTANT_DIR)/$*/in $(MUTANT_DIR)/$*/src/tests
-	@cp -r rtl $(MUTANT_DIR)/$*/src/
+	@mkdir -p $(MUTANT_DIR)/$*/in $(MUTANT_DIR)/$*/src/tests $(MUTANT_DIR)/$*/ref/tests
+	@cp -r rtl models $(MUTANT_DIR)/$*/src/
 	@cp -r tests/mutants $(MUTANT_DIR)/$*/src/tests/
+	@cp -r rtl models $(MUTANT_DIR)/$*/ref/
+	@cp -r tests/mutants $(MUTANT_DIR)/$*/ref/tests/
+	@for side in src ref; do \
+	  sed $(MODEL_STRIP) models/fakeregfile_128x64.sv > $(MUTANT_DIR)/$*/$$side/models/fakeregfile_128x64.sv; \
+	done
 	@patch -s -p1 -d $(MUTANT_DIR)/$*/src < $<
 	@start=$$(date +%s); \
-	cd $(MUTANT_DIR)/$*/src && $(SYNTH) --top $(proof_top_$*) $(MUTANT_SYNTH_LIBS) --same-polarity --registers keep \
+	cd $(MUTANT_DIR)/$*/src && $(SYNTH) --top $(proof_top_$*) $(MUTANT_SYNTH_LIBS) $(MUTANT_MEMORY) --same-polarity --registers keep \
 	  --effort 1 --provable --threads $(THREADS) --stages ../in/stages -o ../in/net.v $(proof_files_$*) > ../synth.log 2>&1 \
 	  || { tail -5 ../synth.log; exit 1; }; \
-	cd $(CURDIR) && $(SYNTH) ref --top $(proof_top_$*) --lib "$(EQ_LIBS)" --threads $(THREADS) \
-	  -o $(MUTANT_DIR)/$*/in/ref.v $(proof_files_$*) > $(MUTANT_DIR)/$*/ref.log 2>&1 || { tail -5 $(MUTANT_DIR)/$*/ref.log; exit 1; }; \
+	cd ../ref && $(SYNTH) ref --top $(proof_top_$*) --lib "$(MUTANT_EQ_LIBS)" --threads $(THREADS) \
+	  -o ../in/ref.v $(proof_files_$*) > ../ref.log 2>&1 || { tail -5 ../ref.log; exit 1; }; \
+	cd $(CURDIR) && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(proof_top_$*)'"; \
 	  echo "verilog_design2_top: '$(proof_top_$*)'"; \
-	  echo "liberty_files: [$(foreach lib,$(EQ_LIBS),\"$(lib)\",)]" | sed 's/,]/]/'; \
+	  echo "liberty_files: [$(foreach lib,$(MUTANT_EQ_LIBS),\"$(lib)\",)]" | sed 's/,]/]/'; \
 	  if [ -n "$(proof_clock_$*)" ]; then \
 	    echo "mode: reset"; \
-	    echo "clock: ['$(proof_clock_$*)']"; \
-	    echo "reset: {$(proof_reset_$*): 0}"; \
+	    echo "clock: [$(foreach clock,$(proof_clock_$*),'$(clock)',)]" | sed 's/,]/]/'; \
+	    echo "reset: {$(foreach reset,$(proof_reset_$*),$(reset): 0,)}" | sed 's/,}/}/'; \
 	    echo "reset_cycles: 16"; \
 	  else \
 	    echo "mode: strict"; \

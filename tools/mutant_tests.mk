@@ -1,30 +1,34 @@
 # MUTANT TESTS
-# Each answered survivor's patch is applied to a copy of rtl/, the bench is built as the sign-off builds
-# it, with assertions on, and the named run must stop on the named assertion. The real RTL must pass
-# the same run.
-.PHONY: mutant-tests
+# Each answered survivor's patch is applied to a copy of rtl/, the bench is built with assertions on,
+# and the named run must stop on the named assertion. The real RTL must pass every bench run, and the
+# case patch, which no assertion can see, must come out not caught.
+.PHONY: mutant-tests mutant-tests-build
 
 MUTANT_TEST_DIR = $(BUILD)/mutant_tests
-.PRECIOUS: $(MUTANT_TEST_DIR)/%/exit
+.PRECIOUS: $(MUTANT_TEST_DIR)/%/exit $(MUTANT_TEST_DIR)/real/obj/bench
 MUTANT_RUN      = +test=bist
 
 # SURVIVORS AND THEIR ASSERTIONS
-MUTANT_TESTS = fmu_part-8 fmu_part-20 fmu-10 fmu-11
+MUTANT_TESTS = fmu_part-8 fmu_part-21 fmu-10
 
-mutant_assert_fmu_part-8  = bist_gate_test_in_scan
-mutant_assert_fmu_part-20 = p3_gate_with_valid
-mutant_assert_fmu-10      = p2_gate_with_valid
-mutant_assert_fmu-11      = a_cleared_after_low
+mutant_assert_fmu_part-8  = group_loads_on_rising_edge
+mutant_assert_fmu_part-21 = p3_gate_with_valid
+mutant_assert_fmu-10      = a_cleared_after_low
+
+# BAD CASE
+MUTANT_TEST_CASE = case-comment
+mutant_patch_case-comment  = tests/cases/mutant_comment_only.patch
+mutant_assert_case-comment = group_loads_on_rising_edge
 
 # BENCH BUILD
-# The sign-off's bench options, with assertions on. The kit's cell models give the clock gate.
+# Assertions on, the kit's cell models for the clock gates, and no C++ optimisation, as for the power
+# report's netlist bench. Each build takes one thread, so THREADS builds run side by side.
 BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_CELLS   = $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_OPTIONS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --output-groups $(THREADS) --output-split-cfuncs 1000 -j $(THREADS) --build-jobs $(THREADS) \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+  -j 1 --build-jobs 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # bench_build(folder): builds folder/obj/bench from folder/rtl
 define bench_build
@@ -34,53 +38,83 @@ define bench_build
 	  > build.log 2>&1 || { tail -20 build.log; exit 1; }
 endef
 
-# The bench reads its cases from the project folder, as in the sign-off's runs.
+# bench_run(folder, name, arguments): the bench reads its cases from the project folder, as in the
+# sign-off's runs
 define bench_run
-	prlimit --fsize=50000000 --core=0 $(1)/obj/bench +verilator+seed+1 $(MUTANT_RUN) +period_ns=0.909 > $(1)/run.log 2>&1; \
-	  echo $$? > $(1)/exit
+	prlimit --fsize=50000000 --core=0 $(1)/obj/bench +verilator+seed+1 $(3) +period_ns=0.909 > $(1)/$(2).log 2>&1; \
+	  echo $$? > $(1)/$(2).exit
 endef
 
-$(MUTANT_TEST_DIR)/real/exit: $(TOP_FILES) $(BENCH_FILES)
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@cp -r rtl $(@D)/
-	@$(call bench_build,$(@D))
-	@$(call bench_run,$(@D))
+# MUTANT BUILDS
+mutant_patch = $(or $(mutant_patch_$(1)),tests/mutants/$(1).patch)
 
-$(MUTANT_TEST_DIR)/%/exit: tests/mutants/%.patch $(TOP_FILES) $(BENCH_FILES)
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@cp -r rtl $(@D)/
-	@patch -s -p1 -d $(@D) < $< || { echo "mutant $*: patch does not apply"; exit 1; }
-	@$(call bench_build,$(@D))
-	@$(call bench_run,$(@D))
+$(MUTANT_TEST_DIR)/real/obj/bench: $(TOP_FILES) $(BENCH_FILES)
+	@rm -rf $(MUTANT_TEST_DIR)/real
+	@mkdir -p $(MUTANT_TEST_DIR)/real
+	@cp -r rtl $(MUTANT_TEST_DIR)/real/
+	@$(call bench_build,$(MUTANT_TEST_DIR)/real)
+
+# mutant_build(name): builds the bench from the patched copy and makes the named run
+define mutant_build
+$(MUTANT_TEST_DIR)/$(1)/exit: $(call mutant_patch,$(1)) $(TOP_FILES) $(BENCH_FILES)
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@cp -r rtl $$(@D)/
+	@patch -s -p1 -d $$(@D) < $$< || { echo "mutant $(1): patch does not apply"; exit 1; }
+	@$$(call bench_build,$$(@D))
+	@$$(call bench_run,$$(@D),run,$(MUTANT_RUN))
+	@cp $$(@D)/run.exit $$@
+endef
+
+$(foreach name,$(MUTANT_TESTS) $(MUTANT_TEST_CASE),$(eval $(call mutant_build,$(name))))
+
+# REAL RTL RUNS
+# Every run of the design description, each with its own log.
+BENCH_RUNS := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+bench_arguments = $(shell python3 -c 'import json,sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1])])' $(1))
+REAL_RUNS := $(addprefix $(MUTANT_TEST_DIR)/real/run-,$(addsuffix .exit,$(shell seq 1 $(BENCH_RUNS))))
+
+$(MUTANT_TEST_DIR)/real/run-%.exit: $(MUTANT_TEST_DIR)/real/obj/bench
+	@$(call bench_run,$(MUTANT_TEST_DIR)/real,run-$*,$(call bench_arguments,$(shell echo $$(($* - 1)))))
+
+mutant-tests-build: $(REAL_RUNS) $(foreach name,$(MUTANT_TESTS) $(MUTANT_TEST_CASE),$(MUTANT_TEST_DIR)/$(name)/exit)
 
 # ONE MUTANT
-# A mutant passes only if its run stops on its own assertion and never reaches the bench's verdict.
+# A mutant is caught only if its run stops on its own assertion and never reaches the bench's verdict.
 mutant-test-%: $(MUTANT_TEST_DIR)/%/exit
 	@log=$(MUTANT_TEST_DIR)/$*/run.log; assertion=$(mutant_assert_$*); \
 	if [ -z "$$assertion" ]; then echo "mutant $*: no assertion named"; exit 1; fi; \
-	if [ "$$(cat $(MUTANT_TEST_DIR)/$*/exit)" != 0 ] && grep -q "Assertion failed.*\.$$assertion" $$log \
+	if [ "$$(cat $<)" != 0 ] && grep -q "Assertion failed.*\.$$assertion" $$log \
 	   && ! grep -qx "BENCH PASS" $$log; then \
 	  echo "mutant $*: caught by $$assertion"; \
 	else \
-	  echo "mutant $*: not caught by $$assertion (exit $$(cat $(MUTANT_TEST_DIR)/$*/exit)), see $$log"; exit 1; \
+	  echo "mutant $*: not caught by $$assertion (exit $$(cat $<)), see $$log"; exit 1; \
 	fi
 
-mutant-test-real: $(MUTANT_TEST_DIR)/real/exit
-	@log=$(MUTANT_TEST_DIR)/real/run.log; \
-	if [ "$$(cat $(MUTANT_TEST_DIR)/real/exit)" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "Assertion failed" $$log; then \
-	  echo "real RTL: BENCH PASS"; \
-	else \
-	  echo "real RTL: no BENCH PASS (exit $$(cat $(MUTANT_TEST_DIR)/real/exit)), see $$log"; exit 1; \
-	fi
+mutant-test-real: $(REAL_RUNS)
+	@failed=0; \
+	for run in $(shell seq 1 $(BENCH_RUNS)); do \
+	  log=$(MUTANT_TEST_DIR)/real/run-$$run.log; \
+	  if [ "$$(cat $(MUTANT_TEST_DIR)/real/run-$$run.exit)" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "Assertion failed" $$log; then :; \
+	  else echo "real RTL: run $$run has no BENCH PASS (exit $$(cat $(MUTANT_TEST_DIR)/real/run-$$run.exit)), see $$log"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "real RTL: BENCH PASS in all $(BENCH_RUNS) runs"; fi; \
+	test $$failed = 0
 
 # ALL MUTANTS
 mutant-tests:
-	@caught=0; failed=0; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) -k mutant-tests-build; \
+	caught=0; failed=0; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-real; then real=pass; else real=fail; failed=1; fi; \
 	for name in $(MUTANT_TESTS); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-$$name; then caught=$$((caught + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "mutant tests: $$caught of $(words $(MUTANT_TESTS)) caught, real RTL $$real"; \
+	verdict=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-$(MUTANT_TEST_CASE) 2>&1); \
+	if [ $$? != 0 ] && echo "$$verdict" | grep -q "not caught by"; then \
+	  case="not caught, as it must be"; \
+	else \
+	  echo "$$verdict"; case="not seen to fail"; failed=$$((failed + 1)); \
+	fi; \
+	echo "mutant tests: $$caught of $(words $(MUTANT_TESTS)) caught, real RTL $$real, case $(MUTANT_TEST_CASE) $$case, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
