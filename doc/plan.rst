@@ -797,12 +797,20 @@ The sign-off command judges everything that it measures, at both levels. The pro
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant draws catch 26 of 30 at each level (bar 85%), and 18 of 20 (top) and 17 of 20 (partition) in
-control logic (bar 70%). The 13 survivors are listed here with their answers. A new bench run was not possible: the
-sign-off's design check allows 12 runs, and both levels have 12, and a bench that reaches inside the design fails its
-bench check. One check was added to the ``bist`` run instead (STATUS shows BIST_DONE and BIST_FAIL cleared while a
-run is busy). ``make mutant-proofs`` runs the equivalence checker on each proved mutant's patch (tests/mutants/)
-against the RTL from a 16-edge reset, and must find its case patch different. Only exit 0 counts as proved.
+The partition's power changes (clock gates on the occupancy groups, the write copy loaded only when read, zeros past
+the record count, a held resolve sum) made the sign-off draw its mutants again. After the mutants that it proved
+equivalent are set aside (two in each partition draw, one in the top's control draw), the new draws catch 26 of 30
+in the partition (86.7%, bar 85%) and 27 of 30 in the top (90%), and 17 of 20 (partition) and 18 of 20 (top) in
+control logic (bar 70%). Both levels pass.
+
+The 12 survivors are listed below with their answers. A new bench run is still not possible, because the sign-off's
+design check allows 12 runs and both levels have 12. The sign-off simulates its mutants without assertions, so an RTL
+assertion answers a survivor only in our own test. ``make mutant-tests`` applies each such survivor's patch
+(tests/mutants/) to a copy of the RTL, builds the bench with assertions on, and requires the ``bist`` run to stop on
+the named assertion. The real RTL must pass all 12 runs with the same assertions, and a comment-only patch must come
+out not caught. ``make mutant-proofs`` runs the equivalence checker on each proved mutant's patch against the RTL
+from a 16-edge reset, and must find its case patch different. Only exit 0 counts as proved. The other proofs are
+listed in ``make mutant-proofs-open``, and each had 600 s.
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +819,23 @@ against the RTL from a 16-edge reset, and must find its case patch different. On
      - change
      - answer
      - result
-   * - fmu_part 98 (control)
+   * - fmu_part 8
+     - the clock into occupancy group 2's clock gate inverted
+     - assertion ``group_loads_on_rising_edge`` (a group's counts change only while the partition clock is high)
+     - caught, the ``bist`` run stops at 32 ns
+   * - fmu_part 21
+     - the P3 gate enable ignores ``p2_valid``
+     - assertion ``p3_gate_with_valid``
+     - caught
+   * - fmu_part 25
+     - ``lowest[2][0]`` forced to 0 in the merge
+     - unreachable with eight samples; partition proof with the register file's model
+     - open: undecided in 600 s on one thread, no relation between the registers found
+   * - fmu_part 28
+     - ``blend_slot[1]`` ignores ``matched[2]``
+     - a matched record 2 always stays in slot 2; partition proof with the register file's model
+     - open: undecided in 600 s on one thread, with one compare point left
+   * - fmu_part 97 (control)
      - the BIST element counter resets to 3'b100
      - proof, BIST engine
      - equivalent
@@ -823,53 +847,35 @@ against the RTL from a 16-edge reset, and must find its case patch different. On
      - ``finish`` ignores ``read_issued``
      - proof, BIST engine
      - equivalent
+   * - fmu 9
+     - slot 0 of one blend takes record 1's unmatched colour with its bit 7 set
+     - unreachable, because record 0 must be evicted and the nearest of five candidates cannot hold the fewest of
+       eight samples; partition proof with the register file's model
+     - open: undecided in 600 s on one thread, with one compare point left
+   * - fmu 10
+     - ``cleared_q[3]`` stuck at 1
+     - assertion ``a_cleared_after_low``, and a proof on the top
+     - caught; the proof is undecided in 600 s on one thread
+   * - fmu 13
+     - the register port's read data reloads while ``reg_ack`` is 1
+     - the bench checks that ``reg_rdata`` is steady while ``reg_ack`` is 1, and the core holds its data until the
+       request falls; proof on the top
+     - open: undecided in 600 s on one thread, with 32 compare points left
+   * - fmu 91 (control)
+     - STATUS.BIST_FAIL updated outside a BIST run
+     - outside a run ``cleared_q`` and the partitions' done and fail hold, so the update writes the value already
+       there; proof on the top
+     - open: undecided in 600 s on one thread
    * - fmu 102 (control)
      - one partition's BIST read compare ignores reset (``!rst_n`` stuck at 0)
      - proof, as for 106
      - equivalent
-   * - fmu_part 8
-     - the BIST clock gate's test enable stuck at 1
-     - power only; partition proof
-     - open: undecided after three 10-minute tries
-   * - fmu 10
-     - one partition's P2 gate enable stuck at 1
-     - power only, and the register files' clock pins are ahead of the stage gates, so the bench cannot count P2's
-       edges; partition proof
-     - open: undecided in 600 s
-   * - fmu_part 20
-     - the P3 gate always enabled
-     - partition proof
-     - open: the only difference is a register file's write address while its write enable is low
-   * - fmu_part 23
-     - ``lowest[2][0]`` forced to 0 in the merge
-     - unreachable with eight samples; merge proof
-     - open: different only with free module inputs
-   * - fmu_part 26
-     - ``blend_slot[1]`` ignores ``matched[2]``
-     - a matched record 2 always stays in slot 2; partition proof
-     - open: different only with free register-file read data
-   * - fmu 9
-     - slot 0 of one blend takes record 1's unmatched colour with its bit 7 set
-     - unreachable: record 0 must be evicted, and the nearest of five candidates cannot hold the fewest of eight
-       samples; blend proof
-     - open: different only with free module inputs
-   * - fmu 11
-     - ``cleared_q[3]`` stuck at 1
-     - the ``bist`` run now reads STATUS at its earliest legal time, 55 core cycles after a start; the mutant shows 2
-       to 4 cycles after it
-     - open
-   * - fmu 13
-     - the register port's read data reloads while ``reg_ack`` is 1
-     - the bench checks that ``reg_rdata`` is steady while ``reg_ack`` is 1, and the core holds its data until the
-       request falls; proof
-     - open: different only with free core data
-   * - fmu 90 (control)
-     - STATUS.BIST_FAIL updated outside a BIST run
-     - sequencer proof
-     - open: different only with a free BIST fail input; no proof on the whole top was tried
 
-Nine survivors stay open. Each is read as reachable only through inputs that the design never gives, or as a change
-of power alone, but the checker did not prove it, so each counts as a survivor.
+The partition proofs read the register file's model without the bench's probes and injected faults, so the records
+read back are the ones written. The top proofs keep the 64 register files as cells, because with their model the
+top's synthesis passed 8 GB within two minutes, and they stretch both resets to 16 edges of their own clocks.
+Five survivors stay open. Each is read as reachable only through inputs that the design never gives, but the
+checker did not prove it, so each counts as a survivor.
 
 RTL status
 ----------
