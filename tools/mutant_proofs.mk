@@ -60,13 +60,13 @@ endef
 
 $(foreach name,fmu_part-25 fmu_part-28 fmu-9,$(eval $(call part_model_proof,$(name))))
 
-# The top's two resets are each stretched to 16 edges of their own clock.
+# The top's two resets are each stretched to 16 edges of their own clock. Its 64 register files stay
+# cells here, because with their model synthesis passed 8 GB within two minutes.
 define top_proof
 proof_top_$(1)   = fmu_top_reset
-proof_files_$(1) = $$(TOP_FILES) models/fakeregfile_128x64.sv tests/mutants/fmu_top_reset.sv
+proof_files_$(1) = $$(TOP_FILES) tests/mutants/fmu_top_reset.sv
 proof_clock_$(1) = clk_core clk_reg
 proof_reset_$(1) = rst_core_n rst_reg_n
-proof_model_$(1) = yes
 proof_job_$(1)   = $$(PART_PROOF_JOB)
 endef
 
