@@ -834,7 +834,7 @@ listed in ``make mutant-proofs-open``, and each had 600 s.
    * - fmu_part 28
      - ``blend_slot[1]`` ignores ``matched[2]``
      - a matched record 2 always stays in slot 2; partition proof with the register file's model
-     - open: undecided in 600 s on one thread, with one compare point left
+     - open: undecided in 600 s on one thread and again on four, with one compare point left
    * - fmu_part 97 (control)
      - the BIST element counter resets to 3'b100
      - proof, BIST engine
