@@ -103,7 +103,7 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # the project's own checks. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes --release or --record to both runs of the command.
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report power-breakdown regfile-slack check-model mutant-proofs
+SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report power-breakdown regfile-slack check-model mutant-proofs mutant-tests
 
 .PHONY: signoff signoff-part signoff-top
 
