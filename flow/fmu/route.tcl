@@ -109,7 +109,10 @@ extract_routed $out/detailed.def $out/routed.spef [concat $corners [lmap corner 
 read_constraints $constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold -setup_margin 20 -hold_margin 5 {*}[hook_args repair_hold]
+# Hold is repaired 10 ps past zero. Flat timing counts the port budgets from the
+# mean clock arrival over every register of the block, partitions included, and
+# read an out_ready path 5.4 ps worse than the top does with the views.
+repair_hold -setup_margin 20 -hold_margin 10 {*}[hook_args repair_hold]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
