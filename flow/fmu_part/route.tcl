@@ -52,6 +52,9 @@ repair_timing -setup -setup_margin 5
 # Hold is repaired 5 ps past zero, since flat timing across the hierarchy
 # reads hold inside a partition 4 to 6 ps worse than the partition alone.
 repair_hold -setup_margin 5 -hold_margin 5
+# Cells sized or swapped beyond what their slack needs switch more load than
+# they must, so the spare slack goes back to power.
+repair_timing -recover_power 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement -verbose
