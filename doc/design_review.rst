@@ -167,12 +167,13 @@ scan shift and capture through the 16 new gates, the occupancy gate enables' tim
      - The plan, this table and the run records follow the change, and both levels are signed off again in one closing
        call.
      - the release 1.1 closing run (``2026-12-25-release-1.1``)
-     - see the run record
+     - closed: both levels passed in one ``make signoff`` call, with every own check
    * - P3
      - With the clock-tree stage's hold repair dropped, all of the partition's hold repair (about 1,700 buffers in the
        earlier layouts) came after its last setup repair, with no setup margin and no ECO stage after it.
      - timing
      - The partition's hold repair keeps 5 ps of setup slack (commit 6645ab2), and frees only the RVT delay cells.
      - the partition's routed timing in the closing run
-     - see the run record
+     - closed: the partition's setup +23.9 ps and hold +3.1 ps in its whole sign-off (run
+       ``2026-12-25-release-1.1-part``)
 

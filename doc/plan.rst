@@ -340,7 +340,7 @@ Clocks are gated at two levels.
 Skew is held to 100 ps over all register and macro clock pins of ``clk_core`` in the flat design, at each corner. We
 share it as 50 ps inside a partition and 50 ps for the top's balance against the partitions' insertion delay. The top's
 share is the spread of its own register clock pins and of each partition's clock pin plus that partition's mean
-insertion delay from its timing view. The partition's routed tree reads 17 to 22 ps. The top's tree builder took no notice of a clock wire estimate
+insertion delay from its timing view. The partition's routed tree reads 17 to 22 ps in flat timing. The top's tree builder took no notice of a clock wire estimate
 (``set_wire_rc -clock``), of ``-max_skew``, ``-useful_skew`` or ``-apply_ndr``, each of which left its tree unchanged.
 Of six routed tops before the hold and noise fixes of the closing layouts, five read 45 to 54 ps at their worst corner
 and one 74.6 ps: the earliest sinks were collection FIFO flops in the strip, the latest a leaf cluster of
@@ -348,8 +348,8 @@ and one 74.6 ps: the earliest sinks were collection FIFO flops in the strip, the
 balances the routed tree first: at the fast corner, the buffers on the clock paths of flops clocked more than 42 ps
 after the earliest one, up to the first buffer shared with an early flop, become BUFx12f. Since the top's repairs no
 longer fill the strip and channels with noise and hold buffers, the tree builder's own tree meets the share. On the
-closing run's top it reads 42.7, 30.6 and 33.3 ps (slow, typical, fast) in the flow's final report, and the balance
-changed nothing. The top's final stage
+closing run of release 1.1 the top reads 44.7 ps (slow) and 42.9 ps (fast) in the flow's final report, and 45.6 to
+48.1 ps in flat timing (``make check-skew``), and the balance changed nothing. The top's final stage
 writes a skew over its share to its report and goes on, and the partition's stops on one.
 
 Gating adds clock depth, which skew and the macro read paths must absorb. An ASAP7 clock gate takes about 30 to 60 ps at
@@ -507,8 +507,8 @@ The estimates above are corrected to these figures, and nothing was added or rem
 Final size
 ~~~~~~~~~~
 
-``make cell-breakdown`` sorts each level's final cells by the step that added them. On the closing run's layouts
-(``2026-12-25-release``):
+``make cell-breakdown`` sorts each level's final cells by the step that added them. On the layouts of release 1.1's
+closing run (``2026-12-25-release-1.1``):
 
 .. list-table::
    :header-rows: 1
@@ -517,37 +517,40 @@ Final size
      - partition
      - top
    * - after synthesis
-     - 19,013
+     - 19,046
      - 16,550
    * - final, taps and tie cells aside
-     - 22,275
-     - 31,726
+     - 21,930
+     - 29,685
    * - of which hold repair
-     - 2,172 (1,406 functional, 493 scan hops, 273 ports)
-     - 6,238 (3,137 scan hops, 3,035 ports, 66 others)
+     - 1,689 (983 functional, 550 scan hops, 156 ports)
+     - 4,496 (2,637 scan hops, 1,793 ports, 66 others)
    * - setup repair
-     - 941
-     - 3,367
+     - 1,225
+     - 3,148
    * - design repair (slew, wire length, ``scan_en`` tree)
-     - 1
-     - 2,867
+     - 9
+     - 2,924
    * - port buffers
      - 190
-     - 1,443
+     - 1,438
    * - clock tree
-     - 160
-     - 1,419
+     - 188
+     - 1,314
    * - tie cells, taps
      - 515, 1,736
      - 4, 11,865
 
-The block holds 8 x 22,790 + 31,730 = 214,050 cells with tie cells and without taps, near the planned 215,000. The
-top's hold buffers sit at the intake's ports and on scan hops. The intake's flops are behind two clock gates and are
-clocked about 40 ps (fast) and 75 ps (slow) after the mean arrival from which the input budget counts, so each
-``in_data`` bit takes about three hold buffers. The ECO stage adds 1,523 more, mostly on scan hops into the channels'
-flops, to hold 8 ps where the sign-off's extraction reads those hops up to 7.4 ps worse than the flow's. An earlier top added 43,283 cells, most of them noise buffers after
-global routing and hold buffers against placement estimates; the run record ``2026-12-25-top-cells`` gives that
-breakdown and the fixes.
+The block holds 8 x 22,445 + 29,689 = 209,249 cells with tie cells and without taps, near the planned 215,000 (release
+1.0: 214,050). Hold is repaired with the RVT delay cells, which give a buffer's delay for a fraction of its load, and
+only on routed wires: at the partition after global routing, at the top on the extracted route to 10 ps, since flat
+timing counts the port budgets from the mean arrival over every register of the block. The top's hold buffers sit at
+the intake's ports and on scan hops. The intake's flops are behind two clock gates and are clocked after the mean
+arrival from which the input budget counts, so each ``in_data`` bit takes hold cells. The top is extracted by
+OpenROAD's extractor, which matches the sign-off's parasitics, so the ECO stage holds hold to 2 ps where it held 8 ps
+in release 1.0 (run record ``2026-12-25-hold-correlation``). An earlier top added 43,283 cells, most of them noise
+buffers after global routing and hold buffers against placement estimates; the run record ``2026-12-25-top-cells``
+gives that breakdown and the fixes.
 
 The partition's outline follows from its synthesized area. The core is (cell area x 1.02 for placement growth + taps +
 macros) / 0.54, and its width exceeds its height by 25 um so that the die stays at 2:1 with a 56 um strip, 12 um
@@ -729,8 +732,9 @@ macros. At 0.7 V that is 0.21 to 0.36 A a rail, about 9 to 14 mA a bump. The sig
 to the register-file view's own power at the workload's activity, so each macro draws about 7 mW in its IR analysis
 (56 mW of the partition's 65 mW); the grid is sized for that larger figure.
 
-On the closing run's layouts the top reads 1.71% (VDD, at p3) and 1.67% (VSS, at p0), and the partition 0.37% and
-0.40%. Added and scaled to 1.25 times full load, that is 2.60% and 2.58% of the supply against the specification's 3%.
+On the layouts of release 1.1's closing run the top reads 1.68% (VDD, at p3) and 1.64% (VSS, at p0), and the
+partition 0.37% and 0.46%. Added and scaled to 1.25 times full load, that is 2.56% and 2.63% of the supply against the
+specification's 3% (release 1.0: 2.60% and 2.58%).
 
 Power targets
 -------------
@@ -738,26 +742,75 @@ Power targets
 .. list-table::
    :header-rows: 1
 
-   * - standard-cell power
+   * - standard-cell and clock-tree power
      - limit
-     - measured
+     - release 1.0
+     - release 1.1
    * - full load (``workload``)
-     -
+     - 15% below release 1.0 (at most 116.8 mW)
      - 137.4 mW
+     - 116.1 mW, -15.5%
    * - idle, against full load
      - at most 15%
      - 1.99 mW, 1.4%
+     - 1.98 mW, 1.7%
    * - quarter load, against full load
      - at most 40%
      - 44.5 mW, 32.4%
+     - 38.0 mW, 32.8%
 
-These come from ``make check-power`` on the routed and extracted netlists of both levels in the closing run
-(``2026-12-25-release``). The window is the bench's, about 400 core cycles. The ratios are measured from the bench runs
-``idle``, ``quarter`` and ``workload`` on the final netlists at the typical corner, with the register files' power
-excluded, since their view gives 389 mW at full load where the plan first took 1.5 mW a macro (see IR budget). With the
-gating above, idle traffic clocks little beyond the root gates, and a quarter load (two sets a cycle) clocks about a
-quarter of the stage registers. ``make power-report`` gives each level's and the block's power at each load, split
-into internal, switching and leakage power and into standard cells, clock tree and register files.
+These come from ``make check-power`` on the routed and extracted netlists of both levels in the closing runs
+(``2026-12-25-release`` and ``2026-12-25-release-1.1``). The window is the bench's, about 400 core cycles. The ratios are
+measured from the bench runs ``idle``, ``quarter`` and ``workload`` on the final netlists at the typical corner, with
+the register files' power excluded, since their view gives 389 mW at full load where the plan first took 1.5 mW a
+macro (see IR budget). Their clock pins take the partition's branch clock, whose edges the bench counts, and their view
+charges every clock edge whatever the enables, so they stay outside the power aim. With the gating above, idle
+traffic clocks little beyond the root gates, and a quarter load (two sets a cycle) clocks about a quarter of the stage
+registers. ``make power-report`` gives each level's and the block's power at each load, split into internal, switching
+and leakage power and into standard cells, clock tree and register files.
+
+Power by unit and class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` charges every cell's full-load power to a unit and a class. A register belongs to the unit
+that its RTL name gives, and unnamed logic to the unit of the nearest register that it feeds. The flops' clock-pin
+share is their power in a second pass with every data pin held still. The tables of both releases are in runs/power/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, mW
+     - release 1.0
+     - release 1.1
+   * - flop clock pins
+     - 34.2
+     - 26.1
+   * - flop data and outputs
+     - 21.0
+     - 17.6
+   * - clock tree buffers and gates
+     - 23.9
+     - 20.3
+   * - combinational logic
+     - 34.2
+     - 31.1
+   * - repair buffers
+     - 16.3
+     - 16.6
+   * - hold buffers, scan hops included
+     - 7.5
+     - 4.3
+   * - leakage (1.7 mW at the slow corner in both)
+     - 0.2
+     - 0.2
+
+Release 1.1 took 21.3 mW off. The occupancy table's gates took its clock pins from 3.8 to 0.2 mW, since a write
+clocks one group of eight pixels. The write copy fell from 18.2 to 8.2 mW, since the workload reads it almost never.
+Hold buffers fell from 7.5 to 4.3 mW with the delay cells and with hold repaired on routed wires only. Empty slots read
+as zeros took P1's data and P2's logic down by about 1 mW each. What remains is mostly the function at full load: every
+partition takes a set a cycle, so its P1 to P3 registers clock in every cycle, and the merge and colour loops switch
+with every set. The register files' write data needs 50 ps of hold, which costs about 570 delay cells a partition
+(3.0 mW for eight), and the top's repair buffers (10.9 mW) carry the crossbar's lanes across the die.
 
 Test
 ----
@@ -790,7 +843,11 @@ The sign-off command judges everything that it measures, at both levels. The pro
 - the bench's ``bist`` run on the whole final netlist (the top with its eight partitions), and its ``bist_stuck`` run
   with the stuck bits in each partition in turn, which must fail in that partition alone
 - the top's timing model against flat timing of the final netlists, port by port and corner by corner
-- power of each level and of the block at idle, quarter and full load (``make power-report``)
+- power of each level and of the block at idle, quarter and full load (``make power-report``), and full-load power by
+  unit and class (``make power-breakdown``)
+- setup and hold slack of the register files' paths at the slow corner, and how much slower a view they would absorb
+  (``make regfile-slack``)
+- the RTL's assertions against the surviving mutants that they answer (``make mutant-tests``)
 - equivalence proofs of the surviving mutants that the checker settles (``make mutant-proofs``)
 - the design at ``SURFACE_SLOTS`` = 2 and 4 (``scripts/slots_check.sh``)
 
@@ -798,7 +855,7 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The partition's power changes (clock gates on the occupancy groups, the write copy loaded only when read, zeros past
-the record count, a held resolve sum) made the sign-off draw its mutants again. After the mutants that it proved
+the record count) made the sign-off draw its mutants again, and the closing run of release 1.1 repeated that draw. After the mutants that it proved
 equivalent are set aside (two in each partition draw, one in the top's control draw), the new draws catch 26 of 30
 in the partition (86.7%, bar 85%) and 27 of 30 in the top (90%), and 17 of 20 (partition) and 18 of 20 (top) in
 control logic (bar 70%). Both levels pass.
@@ -880,6 +937,8 @@ checker did not prove it, so each counts as a survivor.
 RTL status
 ----------
 
-The RTL is frozen at commit 2dc1b05, which gave the register port's flops a registered reset. From there on a change
-under ``rtl/`` needs the whole sign-off at both levels again, and the bench's coverage is part of the landing checks
-(``make test``).
+The RTL was frozen for release 1.0 at commit 2dc1b05, which gave the register port's flops a registered reset.
+Release 1.1 changed the partition for power (commits 068e974 and 0451484) and added assertions that answer surviving
+mutants (commits d3c8d11 and d9ec726), and is frozen again at commit 3212072, the commit of its closing run. From there
+on a change under ``rtl/`` needs the whole sign-off at both levels again, and the bench's coverage is part of the
+landing checks (``make test``).

@@ -20,3 +20,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-release-top,2026-12-25,c9369a1,fmu,whole sign-off,30.3,0,0.08,0,0,4745,31730,2026-12-25-release.rst
 2026-12-25-release-top-r,2026-12-25,3cca1a5,fmu,release run,30.3,0,0.08,0,0,4745,31730,2026-12-25-release.rst
 2026-12-25-release-part-r,2026-12-25,3cca1a5,fmu_part,release run,32.4,0,7.1,0,0,3215,22790,2026-12-25-release.rst
+2026-12-25-power-a1-top,2026-12-25,060993b,fmu,slack and electrical (failed: setup),-0.4,,0.25,,,,,2026-12-25-power-recovery.rst
+2026-12-25-power-a2-top,2026-12-25,ca53185,fmu,slack and electrical,21.8,0,5.0,,,,,2026-12-25-power-recovery.rst
+2026-12-25-power-a2-part,2026-12-25,ca53185,fmu_part,slack and electrical (failed: port buffers),31.1,0,7.4,,,,,2026-12-25-power-recovery.rst
+2026-12-25-power-a3-part,2026-12-25,719ee13,fmu_part,whole sign-off (failed: record only),33.3,0,5.3,0,0,3178,22445,2026-12-25-power-recovery.rst
+2026-12-25-power-a3-top,2026-12-25,0451484,fmu,sign-off without bench and mutants (failed: levels and goals of the partial run),18.9,0,3.7,0,0,4611,29317,2026-12-25-power-recovery.rst
+2026-12-25-release-1.1-part,2026-12-25,3212072,fmu_part,whole sign-off,23.9,0,3.1,0,0,3178,22445,2026-12-25-release-1.1.rst
+2026-12-25-release-1.1-top,2026-12-25,3212072,fmu,whole sign-off,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
