@@ -110,7 +110,7 @@ this machine.
   and the final netlists, scan shift through every chain, power ratios, BIST on the whole final netlist, the power
   report and its breakdown, the register files' path slack, the timing model against flat timing, the equivalence
   proofs of surviving mutants and the bench's assertions against the others. `SIGNOFF_ARGS=--record` writes the
-  figures to runs/signoff.csv. The closing call took 2.3 hours on 4 threads.
+  figures to runs/signoff.csv. The closing call took 2.0 hours (7,240 s) on 4 threads.
 - `make handoff` collects the hand-off of the top (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC,
   pin file and a manifest) into build/handoff. doc/integration.rst describes it.
 - `make cell-breakdown` sorts each level's final cells by the flow step that added them.
