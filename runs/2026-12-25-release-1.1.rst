@@ -102,7 +102,18 @@ clock to output, and address, data and enables into them +323.1 ps. Hold into th
 Release runs
 ------------
 
-RELEASE_RUNS
+Runs ``2026-12-25-release-1.1-part-r`` and ``-top-r``: the sign-off command with ``--release`` on the same build,
+from a checkout of ``0da4350``, the partition first. Both passed with the release bars, and their figures matched the
+record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fmu: 31 passed; not applicable: frozen, antenna, faults
+
+They took 957 s and 2,915 s. ``make handoff`` on the same build passed in 259 s with 17 files, and its manifest names
+commit ``3212072``. A first handoff call ran while the clone held the new pictures and figures, so its manifest said
+``-dirty``; the clone's tree was restored and the manifest written again.
 
 Unchecked or thin
 -----------------

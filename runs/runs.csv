@@ -27,3 +27,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-power-a3-top,2026-12-25,0451484,fmu,sign-off without bench and mutants (failed: levels and goals of the partial run),18.9,0,3.7,0,0,4611,29317,2026-12-25-power-recovery.rst
 2026-12-25-release-1.1-part,2026-12-25,3212072,fmu_part,whole sign-off,23.9,0,3.1,0,0,3178,22445,2026-12-25-release-1.1.rst
 2026-12-25-release-1.1-top,2026-12-25,3212072,fmu,whole sign-off,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
+2026-12-25-release-1.1-part-r,2026-12-25,0da4350,fmu_part,release run,23.9,0,3.1,0,0,3178,22445,2026-12-25-release-1.1.rst
+2026-12-25-release-1.1-top-r,2026-12-25,0da4350,fmu,release run,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
