@@ -867,7 +867,9 @@ assertion answers a survivor only in our own test. ``make mutant-tests`` applies
 the named assertion. The real RTL must pass all 12 runs with the same assertions, and a comment-only patch must come
 out not caught. ``make mutant-proofs`` runs the equivalence checker on each proved mutant's patch against the RTL
 from a 16-edge reset, and must find its case patch different. Only exit 0 counts as proved. The other proofs are
-listed in ``make mutant-proofs-open``, and each had 600 s.
+listed in ``make mutant-proofs-open``, and each had 600 s. The five open ones were run again on the release 1.1
+build with 3,600 s each on two threads, then with the settings that the checker's answers named, and the two top ones
+with a reset of 22 rounds; none was decided (run 2026-12-26-review-runs).
 
 .. list-table::
    :header-rows: 1
@@ -887,11 +889,13 @@ listed in ``make mutant-proofs-open``, and each had 600 s.
    * - fmu_part 25
      - ``lowest[2][0]`` forced to 0 in the merge
      - unreachable with eight samples; partition proof with the register file's model
-     - open: undecided in 600 s on one thread, no relation between the registers found
+     - open: undecided in 600 s on one thread, no relation between the registers found; again in 2,633 s of a
+       3,600 s run
    * - fmu_part 28
      - ``blend_slot[1]`` ignores ``matched[2]``
      - a matched record 2 always stays in slot 2; partition proof with the register file's model
-     - open: undecided in 600 s on one thread and again on four, with one compare point left
+     - open: undecided in 600 s on one thread and again on four, with one compare point left; again in 2,704 s of a
+       3,600 s run
    * - fmu_part 97 (control)
      - the BIST element counter resets to 3'b100
      - proof, BIST engine
@@ -908,7 +912,8 @@ listed in ``make mutant-proofs-open``, and each had 600 s.
      - slot 0 of one blend takes record 1's unmatched colour with its bit 7 set
      - unreachable, because record 0 must be evicted and the nearest of five candidates cannot hold the fewest of
        eight samples; partition proof with the register file's model
-     - open: undecided in 600 s on one thread, with one compare point left
+     - open: undecided in 600 s on one thread, with one compare point left; again in 2,673 s of a 3,600 s run, the
+       point left at the blend's kept colour bit 7
    * - fmu 10
      - ``cleared_q[3]`` stuck at 1
      - assertion ``a_cleared_after_low``, and a proof on the top
@@ -917,12 +922,13 @@ listed in ``make mutant-proofs-open``, and each had 600 s.
      - the register port's read data reloads while ``reg_ack`` is 1
      - the bench checks that ``reg_rdata`` is steady while ``reg_ack`` is 1, and the core holds its data until the
        request falls; proof on the top
-     - open: undecided in 600 s on one thread, with 32 compare points left
+     - open: undecided in 600 s on one thread, with 32 compare points left; again in a 3,600 s run, whose budget
+       ran out
    * - fmu 91 (control)
      - STATUS.BIST_FAIL updated outside a BIST run
      - outside a run ``cleared_q`` and the partitions' done and fail hold, so the update writes the value already
        there; proof on the top
-     - open: undecided in 600 s on one thread
+     - open: undecided in 600 s on one thread; again in 2,638 s of a 3,600 s run
    * - fmu 102 (control)
      - one partition's BIST read compare ignores reset (``!rst_n`` stuck at 0)
      - proof, as for 106

@@ -122,5 +122,5 @@ Unchecked or thin
   back to power after its hold repair. The top's skew is 48.1 ps against its 50 ps share.
 - The partition's VSS drop is 0.46% against its 0.5% share.
 - Five surviving mutants stay open (FMU plan, Surviving mutants).
-- The DRC deck ran on 36 of the partition's 108 windows and 266 of the top's 1,326; no second draw was made for
-  release 1.1.
+- The DRC deck ran on 36 of the partition's 108 windows and 266 of the top's 1,326. A second draw was made after
+  this record, on the same build: see ``2026-12-26-review-runs``.

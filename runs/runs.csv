@@ -29,3 +29,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-release-1.1-top,2026-12-25,3212072,fmu,whole sign-off,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
 2026-12-25-release-1.1-part-r,2026-12-25,0da4350,fmu_part,release run,23.9,0,3.1,0,0,3178,22445,2026-12-25-release-1.1.rst
 2026-12-25-release-1.1-top-r,2026-12-25,0da4350,fmu,release run,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
+2026-12-26-drc-seed2-part,2026-12-26,3212072,fmu_part,DRC second draw (--seed 2),,,,,0,,,2026-12-26-review-runs.rst
+2026-12-26-drc-seed2-top,2026-12-26,3212072,fmu,DRC second draw (--seed 2),,,,,0,,,2026-12-26-review-runs.rst

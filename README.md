@@ -16,8 +16,9 @@ stays buildable from its commit). Full-load power of the standard cells and the 
 SIGNOFF_ARGS=--record` call on a fresh clone of commit `3212072` with an empty build folder (runs
 `2026-12-25-release-1.1-part` and `-top`, SIGNOFF PASS at both levels), and every one of the project's own checks
 passed in the same call. The release runs (`signoff run --release`) passed on the same build, and `make handoff`
-built the hand-off from it. The run record is runs/2026-12-25-release-1.1.rst. What is thin or open is listed under
-Status.
+built the hand-off from it. The run record is runs/2026-12-25-release-1.1.rst; runs made later on the same build (a
+second DRC draw and longer proofs of the open mutants) are in runs/2026-12-26-review-runs.rst. What is thin or open is
+listed under Status.
 
 ## Targets and results
 
@@ -102,8 +103,8 @@ The test command, which CI runs on every landing, is
 It runs three lanes side by side: the sign-off command's lock, design, bench, coverage and mutant checks of each level
 (two lanes), and synthesis and the layout flow through placement of both levels (the top on the routed partition's
 views) with the equivalence proof of the placed partition, the early sign-off of both levels and the floorplan check.
-It ends with a line that counts the steps passed and failed, and took about 9 minutes (518 s, at commit `3212072`) on
-this machine.
+It ends with a line that counts the steps passed and failed, and took about 8 minutes (477 s, at commit `01906b0`) on
+this machine. .ci/run runs it on a clean checkout and first stops, naming the disk, when less than 10 GB is free.
 
 - `make signoff` rebuilds both levels from the sources to GDS, ECO stage included, runs `signoff` on the partition and
   then the top, and runs the project's own checks: flat timing and skew, SLVT share, four-state reset runs on the RTL
@@ -141,7 +142,8 @@ Open, or thin:
 - Hold is thin in flat timing: +1.3 ps at the fast corner (the partition alone +3.1 ps), after the partition's spare
   slack went back to power. The top's skew is 48.1 ps against its 50 ps share.
 - Five of the twelve surviving mutants are not answered: fmu_part 25 and 28 and fmu 9, 13 and 91 stay undecided in
-  600 s proofs on the whole partition or top. Three are caught by the RTL's assertions in `make mutant-tests` and four
+  600 s proofs on the whole partition or top, and again in runs of up to an hour each (run record
+  runs/2026-12-26-review-runs.rst). Three are caught by the RTL's assertions in `make mutant-tests` and four
   are proved equivalent. The FMU plan, Surviving mutants, lists each one. The sign-off's own count still holds them as
   survivors, since it simulates mutants without assertions.
 - The partition's VSS drop is 0.46% against its 0.5% share, at the north edge.
@@ -151,4 +153,6 @@ Open, or thin:
   the stuck pattern itself for the other partitions.
 - Paths and power through the register files rest on their typical-only view, so those figures are estimates. One RC
   extraction serves every corner, since the platform has one set of rules.
-- The sign-off's DRC runs on sampled windows.
+- The sign-off's DRC runs on sampled windows. A second draw on the release 1.1 layouts passed at both levels; by
+  window position the two draws cover about 56 of the partition's 108 windows and about 365 of the top's 1,326
+  (runs/2026-12-26-review-runs.rst). The others were not checked.
