@@ -32,6 +32,7 @@
    "rtl/fmu_reset_sync.sv",
    "rtl/fmu_reset.sv",
    "rtl/fmu_reg_side.sv",
+   "rtl/fmu_revision.sv",
    "rtl/fmu_core_regs.sv",
    "rtl/fmu_sequencer.sv",
    "rtl/fmu_intake.sv",

@@ -78,11 +78,18 @@ module fmu_core_regs
     end
   end
 
+  // REVISION
+  logic [7:0] revision;
+
+  fmu_revision u_revision (
+    .revision (revision)
+  );
+
   // READ DATA
   always_comb begin
     read_value = '0;
     case (addr_s)
-      REG_ID:        read_value = ID_VALUE;
+      REG_ID:        read_value = {ID_PRODUCT, revision};
       REG_STATUS:    read_value = {8'h00, bist_fail, bist_done, 6'h00, bist_busy, flush_busy};
       REG_CLEAR:     read_value = clear_color;
       REG_DEPTH_TOL: read_value = {12'h000, tol_shift, tol_bias};

@@ -44,5 +44,6 @@ package fmu_pkg;
   localparam logic [7:0] REG_CLEAR     = 8'h03;
   localparam logic [7:0] REG_DEPTH_TOL = 8'h04;
   localparam logic [31:0] ID_VALUE     = 32'h464D_5501;
+  localparam logic [23:0] ID_PRODUCT   = ID_VALUE[31:8];   // the revision byte comes from fmu_revision
 
 endpackage
