@@ -29,6 +29,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# REVISION TIES
+# Both cells of each revision bit stay, so that metal alone can move the bit to the other.
+set revision_cells [get_cells -quiet u_core_regs.u_revision]
+if {$top eq "fmu"} {
+  if {[llength $revision_cells] != 1} {
+    error "the revision wrapper u_core_regs.u_revision was not found"
+  }
+  set_dont_touch $revision_cells
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
