@@ -22,6 +22,7 @@ include checks/regfile_slack.mk
 include checks/power_scan.mk
 include checks/power_report.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
