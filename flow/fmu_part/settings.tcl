@@ -1,5 +1,5 @@
 set design fmu_part
-set stage_dir $::env(BUILD)/fmu_part
+set stage_dir [env_or STAGE_DIR $::env(BUILD)/fmu_part]
 set netlist [env_or PART_NETLIST $::env(BUILD)/fmu_part/synth/synth.v]
 set constraints [env_or PART_SDC constraints/fmu_part/func.sdc]
 
@@ -32,6 +32,18 @@ set pin_span 0.9                       ;# share of the south edge that the pins 
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 set tap_reach 14.0
+
+# SPARE CELLS
+# The mix and the share are derived in the plan. SLVT, since a change built
+# from spares must cross tens of microns between them.
+set spare_share 0.02                   ;# of the logic cells
+set spare_group {
+  INVx1_ASAP7_75t_SL 2  INVx2_ASAP7_75t_SL 1  BUFx2_ASAP7_75t_SL 1
+  NAND2x1_ASAP7_75t_SL 1  NAND2x2_ASAP7_75t_SL 1  NOR2x1_ASAP7_75t_SL 1  NOR2x2_ASAP7_75t_SL 1
+  AOI21x1_ASAP7_75t_SL 1  OAI21x1_ASAP7_75t_SL 1  AOI22x1_ASAP7_75t_SL 1
+  XOR2x2_ASAP7_75t_SL 2  XNOR2x2_ASAP7_75t_SL 2
+}
+set spare_tie TIELOx1_ASAP7_75t_SL
 
 # POWER GRID
 set rail_width 0.018
