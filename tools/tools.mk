@@ -32,7 +32,7 @@ FMU_PART_LIB ?=
 $(BUILD)/fmu_part/synth/synth.v: tools/synth.tcl tools/tools.mk $(PART_FILES) $(wildcard constraints/fmu_part/*.sdc)
 	@mkdir -p $(@D)
 	SYNTH_TOP=fmu_part SYNTH_OUT=$(@D) SYNTH_FILES="$(PART_FILES)" SYNTH_BLACKBOX= \
-	SYNTH_LIBS="$(call vt_libs,$(PART_VT)) $(MACRO_LIBS)" SYNTH_SDC=constraints/fmu_part/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) \
+	SYNTH_LIBS="$(call vt_libs,$(PART_VT)) $(MACRO_LIBS)" SYNTH_SDC=constraints/fmu_part/synthesis.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 	@grep -h FLOW-040 $(@D)/synth.log
