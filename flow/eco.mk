@@ -14,6 +14,7 @@ $(ECO_SRC).stamp: $(ECO_INPUTS) FORCE
 
 $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 	python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
+	@touch $@
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -24,3 +25,98 @@ bench-part-eco: eco-src
 
 bench-top-eco: eco-src
 	signoff run signoff/fmu_eco.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
+
+# METAL STAGES
+# Each level's revision starts from the base's final database. The partition's
+# stage binds the change's gates to spare cells and routes their nets, then
+# extracts and reports as the base's final stage does. The top's stage moves
+# the revision bits between their tie cells, and the base's final stage then
+# writes the top's database against the revised partition's views.
+ECO_PART = $(ECO)/fmu_part
+ECO_TOP  = $(ECO)/fmu
+ECO_CHANGE_fmu_part ?= eco/fmu_part_round.tcl
+ECO_CHANGE_fmu      ?= eco/fmu_revision.tcl
+ECO_ENV_fmu_part = ECO_BASE=$(PART) ECO_OUT=$(ECO_PART) STAGE_DIR=$(ECO_PART) ECO_CHANGE=$(ECO_CHANGE_fmu_part)
+ECO_ENV_fmu      = ECO_BASE=$(TOP) STAGE_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_PART)/views ECO_CHANGE=$(ECO_CHANGE_fmu) \
+  ECO_RTL=$(ECO_SRC)/rtl PNR_HOOKS=$(PNR_HOOKS_fmu)
+
+.PHONY: eco-part eco-top gds-part-eco gds-top-eco views-part-eco views-top-eco
+
+$(ECO_PART)/final/final.stamp: flow/fmu_part/metal_eco.tcl flow/eco/change.tcl flow/fmu_part/final_report.tcl flow/fmu_part/settings.tcl \
+    $(FLOW_COMMON) flow/eco.mk $(ECO_CHANGE_fmu_part) $(PART)/final/final.odb $(PART_SDCS) FORCE
+	$(stamp)
+
+$(ECO_PART)/final/final.odb: $(ECO_PART)/final/final.stamp
+	@echo "fmu_part: metal revision"
+	@$(BACKEND_ENV) $(ECO_ENV_fmu_part) $(PNR) flow/fmu_part/metal_eco.tcl > $(ECO_PART)/final/metal_eco.log 2>&1 || \
+	  { grep -v '^read ' $(ECO_PART)/final/metal_eco.log | tail -20; exit 1; }
+
+$(ECO_PART)/final/final.def $(ECO_PART)/final/final.v $(ECO_PART)/final/fmu_part.spef: $(ECO_PART)/final/final.odb
+
+$(ECO_PART)/final/fmu_part.gds: $(ECO_PART)/final/final.odb flow/common/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --def $(ECO_PART)/final/final.def --top fmu_part --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PART_LEFS) --gds $(PART_GDS_INPUTS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_PART)/final/stream_gds.log 2>&1 || \
+	  { tail -20 $(ECO_PART)/final/stream_gds.log; exit 1; }
+	@tail -3 $(ECO_PART)/final/stream_gds.log
+
+define eco_part_view
+$(ECO_PART)/views/fmu_part_$(1).lib: $(ECO_PART)/final/final.odb flow/fmu_part/views.tcl flow/fmu_part/settings.tcl flow/backend.mk \
+    $(FLOW_COMMON) $(PART_SDCS)
+	@mkdir -p $$(@D)
+	@echo "fmu_part: revision views, $(1)"
+	@$(BACKEND_ENV) STAGE_DIR=$(ECO_PART) VIEW_CORNER=$(1) $$(PNR) flow/fmu_part/views.tcl > $(ECO_PART)/views/views_$(1).log 2>&1 || \
+	  { grep -v '^read ' $(ECO_PART)/views/views_$(1).log | tail -20; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_part_view,$(corner))))
+
+$(ECO_PART)/views/fmu_part.lef: $(ECO_PART)/views/fmu_part_slow.lib
+
+ECO_PART_VIEW_FILES = $(ECO_PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_PART)/views/fmu_part_$(corner).lib)
+
+eco-part: $(ECO_PART)/final/final.odb
+gds-part-eco: $(ECO_PART)/final/fmu_part.gds
+views-part-eco: $(ECO_PART_VIEW_FILES)
+
+$(ECO_TOP)/eco/eco.stamp: flow/fmu/metal_eco.tcl flow/eco/change.tcl $(TOP_SCRIPTS) flow/fmu/routing.tcl flow/eco.mk $(ECO_CHANGE_fmu) \
+    $(TOP)/final/final.odb $(ECO_PART_VIEW_FILES) $(ECO_SRC).stamp $(TOP_SDCS) FORCE
+	$(stamp)
+
+$(ECO_TOP)/eco/eco.odb: $(ECO_TOP)/eco/eco.stamp $(ECO_SRC)/design.json
+	@echo "fmu: metal revision"
+	@$(BACKEND_ENV) $(ECO_ENV_fmu) $(PNR) flow/fmu/metal_eco.tcl > $(ECO_TOP)/eco/metal_eco.log 2>&1 || \
+	  { grep -v '^read ' $(ECO_TOP)/eco/metal_eco.log | tail -20; exit 1; }
+
+$(ECO_TOP)/final/final.stamp: flow/fmu/finish.tcl $(TOP_SCRIPTS) $(ECO_PART_VIEW_FILES) $(ECO_TOP)/eco/eco.odb $(TOP_SDCS) FORCE
+	$(stamp)
+
+$(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/final.stamp
+	@echo "fmu: revision final"
+	@$(BACKEND_ENV) $(ECO_ENV_fmu) $(PNR) flow/fmu/finish.tcl > $(ECO_TOP)/final/finish.log 2>&1 || \
+	  { grep -v '^read ' $(ECO_TOP)/final/finish.log | tail -20; exit 1; }
+
+$(ECO_TOP)/final/final.def $(ECO_TOP)/final/final.v $(ECO_TOP)/final/fmu.spef: $(ECO_TOP)/final/final.odb
+
+ECO_TOP_LEFS = $(filter-out %/fakeregfile_128x64.lef,$(PART_LEFS)) $(abspath $(ECO_PART)/views/fmu_part.lef)
+
+$(ECO_TOP)/final/fmu.gds: $(ECO_TOP)/final/final.odb $(ECO_PART)/final/fmu_part.gds flow/common/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --def $(ECO_TOP)/final/final.def --top fmu --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(ECO_TOP_LEFS) --gds $(PART_GDS_INPUTS) $(ECO_PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(ECO_TOP)/final/stream_gds.log 2>&1 || { tail -20 $(ECO_TOP)/final/stream_gds.log; exit 1; }
+	@tail -3 $(ECO_TOP)/final/stream_gds.log
+
+define eco_top_view
+$(ECO_TOP)/views/fmu_$(1).lib: $(ECO_TOP)/final/final.odb flow/fmu/views.tcl $(TOP_SCRIPTS) $(ECO_PART_VIEW_FILES) $(TOP_SDCS)
+	@mkdir -p $$(@D)
+	@echo "fmu: revision views, $(1)"
+	@$(BACKEND_ENV) $(ECO_ENV_fmu) VIEW_CORNER=$(1) $$(PNR) flow/fmu/views.tcl > $(ECO_TOP)/views/views_$(1).log 2>&1 || \
+	  { grep -v '^read ' $(ECO_TOP)/views/views_$(1).log | tail -20; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_top_view,$(corner))))
+
+$(ECO_TOP)/views/fmu.lef: $(ECO_TOP)/views/fmu_slow.lib
+
+eco-top: $(ECO_TOP)/final/final.odb
+gds-top-eco: $(ECO_TOP)/final/fmu.gds
+views-top-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/fmu_$(corner).lib) $(ECO_TOP)/views/fmu.lef
