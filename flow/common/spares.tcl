@@ -122,7 +122,7 @@ proc insert_spares {share group tie_master} {
     set name [format spare_g%02d $index]
     set orient [$row getOrient]
     set net [odb::dbNet_create $block ${name}_tie]
-    set cell [odb::dbInst_create $block $tie ${name}_tie]
+    set cell [odb::dbInst_create $block $tie ${name}_tielo]
     $cell setOrient $orient
     $cell setLocation $x $y
     $cell setPlacementStatus FIRM
