@@ -7,4 +7,4 @@ close $channel
 if {![regexp {VALUE\s*=\s*8'h([0-9A-Fa-f]{2})\s*;} $text -> hex]} {
   error "no revision value in $::env(ECO_RTL)/fmu_revision.sv"
 }
-set revision_value [expr {0x$hex}]
+scan $hex %x revision_value
