@@ -6,6 +6,9 @@ returns the tile as resolved RGBA8 colour. This note gives what is seen at the p
 verify the block from outside. Where two requests can meet on one pixel, register or handshake, the outcome is stated, or
 it is stated that the order is free.
 
+The note covers two revisions, the base (revision 0x01) and its first metal revision (0x02). They are told apart by the
+low byte of the ID register, and they differ only in how the resolve rounds.
+
 Ports
 -----
 
@@ -174,12 +177,24 @@ Resolve
 -------
 
 On a flush the FMU returns the tile as 128 beats of eight pixels. Beat k carries the pixels of addresses 8k to 8k+7, lane
-i the address 8k+i. Each channel of a pixel is
+i the address 8k+i. Each channel of a pixel is taken from the coverage-weighted sum
 
-  floor((sum over records of c * popcount(coverage) + c_clear * (8 - popcount(all coverage))) / 8)
+  S = sum over records of c * popcount(coverage) + c_clear * (8 - popcount(all coverage))
 
-where c_clear is the channel of CLEAR_COLOR. A pixel with no record resolves to CLEAR_COLOR. The tile is empty after the
-resolve.
+where c_clear is the channel of CLEAR_COLOR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - channel
+   * - 0x01
+     - floor(S / 8)
+   * - 0x02
+     - floor((S + 4) / 8), rounded to nearest, so a remainder of 4 rounds up
+
+S is at most 2,040, so the channel never exceeds 255. A pixel with no record resolves to CLEAR_COLOR exactly in both
+revisions. The blend of a merge rounds down in both. The tile is empty after the resolve.
 
 Register port
 -------------
@@ -190,17 +205,17 @@ The register port is a four-phase handshake in the ``clk_reg`` domain. The reque
 while ``reg_ack`` is 1 after a read. ``reg_ack`` changes only at rising edges of ``clk_reg``, so the requester needs no
 synchronizer. A request takes about four ``clk_reg`` cycles and six ``clk_core`` cycles each way.
 
-============= ============ ====== ========== ============================================================
-address       name         access reset      bits
-============= ============ ====== ========== ============================================================
-0x00          ID           R      0x464D5501 identification
-0x01          CTRL         W      0          bit 0 FLUSH, bit 1 BIST_START, written as 1 to act; reads 0
-0x02          STATUS       R      0          bit 0 FLUSH_BUSY, bit 1 BIST_BUSY, bits [15:8] BIST_DONE,
-                                             bits [23:16] BIST_FAIL, one bit for each partition
-0x03          CLEAR_COLOR  RW     0          colour of uncovered samples, channels as in a sample set
-0x04          DEPTH_TOL    RW     0          bits [15:0] BIAS, bits [19:16] SHIFT, other bits read 0
-other         none         R      0          reads 0, a write has no effect and is acknowledged
-============= ============ ====== ========== ============================================================
+============= ============ ====== ======================== ============================================================
+address       name         access reset                    bits
+============= ============ ====== ======================== ============================================================
+0x00          ID           R      0x464D5501 or 0x464D5502 identification, bits [7:0] the revision
+0x01          CTRL         W      0                        bit 0 FLUSH, bit 1 BIST_START, written as 1 to act; reads 0
+0x02          STATUS       R      0                        bit 0 FLUSH_BUSY, bit 1 BIST_BUSY, bits [15:8] BIST_DONE,
+                                                           bits [23:16] BIST_FAIL, one bit for each partition
+0x03          CLEAR_COLOR  RW     0                        colour of uncovered samples, channels as in a sample set
+0x04          DEPTH_TOL    RW     0                        bits [15:0] BIAS, bits [19:16] SHIFT, other bits read 0
+other         none         R      0                        reads 0, a write has no effect and is acknowledged
+============= ============ ====== ======================== ============================================================
 
 A write to ID or STATUS, and the CTRL bits above bit 1, have no effect, and the write is acknowledged. A write of
 CTRL with FLUSH at 1 starts a flush. One with BIST_START at 1 and FLUSH at 0 starts a BIST run. With both at
