@@ -21,11 +21,11 @@ mutant_patch_case-comment  = tests/cases/mutant_comment_only.patch
 mutant_assert_case-comment = group_loads_on_rising_edge
 
 # BENCH BUILD
-# Assertions on, the kit's cell models for the clock gates, and no C++ optimisation, as for the power
+# Assertions on, the kit's cell models for the clock gates and tie cells, and no C++ optimisation, as for the power
 # report's netlist bench. Each build takes one thread, so THREADS builds run side by side.
 BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_CELLS   = $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS   = $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BENCH_OPTIONS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   -j 1 --build-jobs 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"

@@ -6,8 +6,7 @@
 ECO_MUTANT_DIR = $(ECO)/mutant_tests
 .PRECIOUS: $(ECO_MUTANT_DIR)/%/exit $(ECO_MUTANT_DIR)/real/obj/bench $(ECO_MUTANT_DIR)/real/run-%.exit
 
-# The revision wrapper's tie cells need the kit's combinational models, which the base's list lacks.
-ECO_BENCH_CELLS  = $(BENCH_CELLS) $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+ECO_BENCH_CELLS  = $(BENCH_CELLS)
 ECO_RTL_FILES    = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(TOP_FILES)))
 ECO_BENCH_FILES  = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 

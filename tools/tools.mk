@@ -95,7 +95,7 @@ SIM_LIBRARY  = -v
 # Every run of the bench in the design description, on the RTL and the register file model. A
 # bench with no plusargs runs once without any.
 SIM_SEED  ?= 1
-SIM_CELLS  = -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS  = -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 BENCH_DESIGN ?= design.json
 
