@@ -24,6 +24,7 @@ include checks/power_report.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tools/eco.mk
+include tools/mutant_tests_eco.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
