@@ -42,8 +42,8 @@ bench-top:
 # runs its steps in order. The layout lane keeps 4 threads, at which the layout
 # repeats exactly. Every step runs, and the summary counts the steps that failed.
 TEST_LANES          ?= function-top function-part layout
-TEST_STEPS_function-top  = bench-top
-TEST_STEPS_function-part = bench-part
+TEST_STEPS_function-top  = bench-top bench-top-eco
+TEST_STEPS_function-part = bench-part bench-part-eco
 TEST_STEPS_layout        = place-part eq-part early-part place-top early-top check-floorplan
 TEST_THREADS_function-top  ?= 6
 TEST_THREADS_function-part ?= 4
