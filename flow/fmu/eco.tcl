@@ -55,12 +55,22 @@ set eco_setup_margin 10                ;# ps past zero, for the next route's mov
 set eco_hold_floor 2.0
 set eco_hold_margin 3
 
+# Flat timing counts the core clock's input ports from the mean clock arrival
+# over every register of the block, and the partitions' flops, which are most
+# of them, clock earlier than the top's own. On the release layout that read
+# the sample stream's hold 9.4 ps worse at the fast corner than this stage
+# does. The ECO therefore launches those ports port_hold_offset ps earlier
+# for hold, so that the gap and a few picoseconds of margin are repaired here.
+set port_hold_offset 12.0
+set early_ports {in_valid in_data* out_ready}
+
 proc extract_for_eco {out round corners} {
   write_def $out/round_$round.def
   extract_routed $out/round_$round.def $out/round_$round.spef [concat $corners [lmap corner $corners {string cat shift_ $corner}]] \
     $::macro_lefs
   # The port delays follow the mean clock arrival on the extracted wires.
   read_constraints $::constraints
+  set_input_delay -min [expr {-$::port_hold_offset}] {*}$::core_outside [get_ports $::early_ports]
 }
 
 # Placement status of every placed cell, so that the cells of a round can be
