@@ -812,6 +812,117 @@ partition takes a set a cycle, so its P1 to P3 registers clock in every cycle, a
 with every set. The register files' write data needs 50 ps of hold, which costs about 570 delay cells a partition
 (3.0 mW for eight), and the top's repair buffers (10.9 mW) carry the crossbar's lanes across the die.
 
+Metal revisions
+---------------
+
+A released block meets functional changes after its base layers are fixed. We keep each level able to take one in metal
+alone, so that only the metal masks are made again, and we judge each revision against the frozen base.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level has spare cells of about 2% of its logic cells (every standard cell but taps and ties), in groups of fifteen.
+The mix follows what a logic change in this design needs. Most changes are fixes to arithmetic and to control terms, so a
+group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - for
+   * - XOR2x2, XNOR2x2
+     - 2, 2
+     - sums, compares, parity, increments
+   * - NAND2x1, NAND2x2, NOR2x1, NOR2x2
+     - 1, 1, 1, 1
+     - terms and carries, at two drives
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1, 1, 1
+     - enables, muxes and majority terms
+   * - INVx1, INVx2, BUFx2
+     - 2, 1, 1
+     - polarity and repair of long wires
+
+There are no spare flops. A spare register would have no counterpart in the RTL for the equivalence checks and no place
+in a scan chain, and a change that needs a register goes to a base respin. The cells are SLVT, because a change built
+from spares crosses tens of microns between them. 375 cells in the partition and 330 at the top stay far below the
+specification's 35% SLVT limit, and their inputs are tied, so they only leak.
+
+A group is one row of abutted cells with a TIELO cell, which ties every input of the group. Outputs stay open. Cells and
+the tie net are named ``spare_g<index>_*``. The groups stand on a regular grid over the rows that logic may use, placed
+and fixed after the taps and before global placement, so the placer spreads the logic around them. No level fences its
+units, and the placer spreads logic at a near-even density over these rows, so an even grid follows the logic's
+density. The pitch is the smallest at which no more grid points fall on free rows than groups are wanted, and a point
+is used where a free span within a quarter pitch holds the whole group. In the partition this gives 25 groups at a
+16 um pitch (a 7 x 3 grid under the register-file row and four groups beside it). At the top it gives 22 groups at
+48 um, ten along the strip and twelve in the channels between partitions. A group takes 1.75 um2, so the spares take
+44 um2 in a partition (1.5% of its cell area) and 38.5 um2 at the top. All spare cells and ties are marked do-not-touch,
+so that no repair sizes, buffers or removes them, and they stay in the final netlist, the LVS netlist and the hand-off.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of the ID register is the revision. ``fmu_revision`` drives each bit from one of a TIEHI and a TIELO cell,
+and keeps both. Synthesis keeps the wrapper's cells untouched, so the read multiplexer reads each bit as a signal and not
+as a constant. After global placement the free cell of each pair is set beside the one in use, next to the read logic,
+and both are marked do-not-touch. Moving a bit's net from one cell of its pair to the other is a change in the lowest
+metal layers alone. The base reads 0x464D5501.
+
+ECO margin
+~~~~~~~~~~
+
+A change built from spares costs delay: each gate is a spare some microns from the next, on a wire driven by a small
+cell. On the trial of the rounding change below, the greedy binding of 112 gates gave one to four hops of 20 to 60 um
+each and about 50 to 90 ps a gate at the slow corner. The registers that drive the partition's outputs (the resolved
+pixel, its valid, BIST status and busy) are where late changes to its results land, such as rounding, formats and
+clamps. Their paths came out of synthesis as ripple adders with 81 ps of slack after layout, which no spare change can
+fit. Synthesis therefore finishes every path into them 450 ps inside the period, by a synthesis-only constraint. After
+layout those paths have 350 ps or more, for 146 cells (0.8%) in the partition. The top's own logic has no such register
+whose function is likely to change, and its revision field needs no time.
+
+Budget of the changed path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first revision rounds the resolve to nearest. The colour register of each channel loads floor((S + 4) / 8). That is
+the old D value, the output stage's 11-bit sum (bits 10 to 3) behind the register's load multiplexer, plus a carry-in
+of S[2] while the register loads, and the old D value itself while it holds. The change reads the old D nets and leaves
+the adder alone. S[2] and the load come from registers and arrive early. The increment's carries are built from pairs
+of old bits, so that no output is more than five gates behind an old D net.
+
+At the slow corner the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - old D value at the register, latest bit (after the margin above)
+     - 690
+   * - five spare gates, 45 to 90 ps each with a hop of up to 30 um
+     - 330
+   * - the old D net's driver with two to three spare loads
+     - 60
+   * - required at the register (period, clock arrival, uncertainty and setup)
+     - 1,035 to 1,045
+
+This leaves about 0 to 40 ps, so the binding of gates to spares decides the result. Gates behind an old D value bind
+first, each to the nearest free spare of its kinds. Moves and swaps then shorten the change's wires, counted as the half
+perimeter of each net over its gates and its base driver or register pin, with the late nets weighted four times. The
+carries with four loads take x2 cells.
+
+ECO stage
+~~~~~~~~~
+
+Each level's revision is a script on the base's final database, written under its own build folder. The partition's
+stage reads a change list (gates by kind, their pins on register outputs, on the D nets before the change, or on new
+nets), binds each gate to a spare as above, connects it, and moves the changed register pins. The top's stage reads the
+revision value from the patched wrapper and moves each changed bit to the other cell of its pair. Both stages destroy
+the wires of every net whose pins changed, route those nets again by an incremental global route and the detailed
+router, and leave every other wire, every cell place and size and the clock tree as they were. Timing that a change
+costs is repaired with further spares and wires only. The sign-off's frozen check holds ports, placement, base layers,
+clock tree, pins, pin order and outline to the base's final database.
+
 Test
 ----
 
