@@ -102,13 +102,20 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 	convert $(BUILD)/ir_maps/$*.ppm $@
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the partition and then the top, and
-# the project's own checks. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS passes --release or --record to both runs of the command.
-SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist power-report power-breakdown regfile-slack check-model mutant-proofs mutant-tests
+# Every level of the base from its sources to GDS, checked against the base's record, then the
+# sign-off command and the project's own checks on the base, and the same on the metal revision,
+# which starts from the base's final databases. A rebuilt base whose GDS differs from the record
+# stops the run, since the revision is judged against the recorded base. Every other step runs,
+# and the target fails if any of them failed. SIGNOFF_ARGS passes --release or --record to every
+# run of the command. signoff-base runs the base's steps alone, without the record, for the run
+# that makes the record (make base-record).
+SIGNOFF_ARGS       ?=
+SIGNOFF_BASE_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist \
+  power-report power-breakdown regfile-slack check-model mutant-proofs mutant-tests
+SIGNOFF_ECO_STEPS  ?= signoff-part-eco signoff-top-eco checks-eco mutant-tests-eco eco-masks
+SIGNOFF_STEPS      ?= $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-base signoff-steps signoff-part signoff-top signoff-part-eco signoff-top-eco base-record
 
 signoff-part: gds-part views-part
 	signoff run signoff/fmu_part.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -116,14 +123,34 @@ signoff-part: gds-part views-part
 signoff-top: gds-top views-top
 	signoff run signoff/fmu.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-signoff:
+signoff-part-eco: gds-part-eco views-part-eco synth-part-eco
+	signoff run signoff/fmu_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-top-eco: gds-top-eco views-top-eco synth-top-eco
+	signoff run signoff/fmu_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-steps:
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
 	echo "sign-off steps failed: $$failed"; \
 	test $$failed -eq 0
+
+signoff:
+	@echo "=== check-base-gds"
+	@$(MAKE) --no-print-directory check-base-gds || { echo "=== check-base-gds FAILED: the run stops here"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"
+
+signoff-base:
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_BASE_STEPS)"
+
+# The record is written from the base's closing build and committed with its run record.
+base-record: gds-part gds-top
+	@{ echo "# GDS SHA-256 of the recorded base, written by make base-record"; \
+	  for level in fmu_part fmu; do echo "$$(sha256sum $(BUILD)/$$level/final/$$level.gds | cut -c1-64) $$level"; done; } > $(BASE_RECORD)
+	@cat $(BASE_RECORD)
 
 # CELL BREAKDOWN
 # Each level's final cells by the step of the flow that added them, with their area and where

@@ -120,3 +120,31 @@ $(ECO_TOP)/views/fmu.lef: $(ECO_TOP)/views/fmu_slow.lib
 eco-top: $(ECO_TOP)/final/final.odb
 gds-top-eco: $(ECO_TOP)/final/fmu.gds
 views-top-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/fmu_$(corner).lib) $(ECO_TOP)/views/fmu.lef
+
+# BASE RECORD
+# The revision is judged against the base whose GDS the base's run record
+# gives, so a rebuilt base must stream to the same bytes. The case holds a
+# wrong sum for each level, which the check must reject.
+BASE_RECORD ?= signoff/base_gds.sha256
+
+define check_base_gds
+	@for level in fmu_part fmu; do \
+	  want=$$(awk -v level=$$level '$$2 == level {print $$1}' $(1)); \
+	  have=$$(sha256sum $(BUILD)/$$level/final/$$level.gds | cut -c1-64); \
+	  if [ -z "$$want" ]; then echo "$(1) records no GDS of $$level"; exit 1; fi; \
+	  if [ "$$want" != "$$have" ]; then echo "$$level GDS $$have differs from the base record $$want"; exit 1; fi; \
+	  echo "$$level GDS equals the base record ($$have)"; \
+	done
+endef
+
+.PHONY: check-base-gds
+
+check-base-gds: $(PART)/final/fmu_part.gds $(TOP)/final/fmu.gds
+	@if $(MAKE) --no-print-directory check-base-gds-against BASE_AGAINST=tests/cases/base_gds_wrong.sha256 \
+	  > $(BUILD)/check_base_gds_case.log 2>&1; then \
+	  echo "the base record check passed tests/cases/base_gds_wrong.sha256"; exit 1; \
+	else echo "the base record check rejects tests/cases/base_gds_wrong.sha256"; fi
+	$(call check_base_gds,$(BASE_RECORD))
+
+check-base-gds-against:
+	$(call check_base_gds,$(BASE_AGAINST))
