@@ -10,7 +10,8 @@ set INV {INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 set XOR2 XOR2x2_ASAP7_75t_SL
 set XNOR2 XNOR2x2_ASAP7_75t_SL
 set AOI21 AOI21x1_ASAP7_75t_SL
-set NAND2_STRONG NAND2x2_ASAP7_75t_SL          ;# for the carries with four loads
+set NAND2_STRONG NAND2x2_ASAP7_75t_SL          ;# for gates with four loads
+set NOR2_STRONG NOR2x2_ASAP7_75t_SL
 
 for {set channel 0} {$channel < 4} {incr channel} {
   set c c$channel
@@ -27,7 +28,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   eco_cell $AOI21 ${c}_k2n [list A1 ${c}_x1 A2 ${c}_a0 B ${c}_t1 Y ${c}_k2n]
   eco_cell $XOR2 ${c}_x2  [list A qn:$near\[2\] B qn:$far\[2\] Y ${c}_x2]
   eco_cell $XOR2 ${c}_rn  [list A ${c}_x2 B ${c}_k2n Y ${c}_rn]
-  eco_cell $NOR2 ${c}_g   [list A ${c}_rn B qn:sum_valid Y ${c}_g]
+  eco_cell $NOR2_STRONG ${c}_g   [list A ${c}_rn B qn:sum_valid Y ${c}_g]
   eco_cell $INV ${c}_gn  [list A ${c}_g Y ${c}_gn]
 
   # CARRIES
@@ -35,7 +36,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   # is more than five gates behind the old D nets.
   eco_cell $NAND2 ${c}_p01n [list A $d0 B $d1 Y ${c}_p01n]
   eco_cell $NAND2 ${c}_p23n [list A $d2 B $d3 Y ${c}_p23n]
-  eco_cell $NAND2_STRONG ${c}_p45n [list A $d4 B $d5 Y ${c}_p45n]
+  eco_cell $NAND2 ${c}_p45n [list A $d4 B $d5 Y ${c}_p45n]
   eco_cell $INV   ${c}_d4n  [list A $d4 Y ${c}_d4n]
   eco_cell $INV   ${c}_p45  [list A ${c}_p45n Y ${c}_p45]
   eco_cell $NOR2  ${c}_p03  [list A ${c}_p01n B ${c}_p23n Y ${c}_p03]

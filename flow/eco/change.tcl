@@ -103,7 +103,7 @@ proc eco_free_spares {} {
   return $free
 }
 
-proc eco_apply {report} {
+proc eco_apply {} {
   set block [ord::get_db_block]
   set registers [eco_registers]
 
@@ -267,8 +267,10 @@ proc eco_apply {report} {
   # The greedy binding leaves the gates of one change spread over groups far
   # apart. Moves to free spares and swaps between gates of the same kinds are
   # kept while they shorten the change's wires, counted as the half perimeter
-  # of each net over its gates and its base driver or register pin, with the
-  # nets of the late path counted three times.
+  # of each net over its gates and its base driver or register pin. Nets of
+  # the late path and every base net count four times: a register output
+  # that a new gate reads also starts the base's own paths, and a long wire
+  # on it slows them.
   set position [dict create]
   dict for {name entry} $bound {
     dict set position $name [eco_center [lindex $entry 0]]
@@ -293,7 +295,7 @@ proc eco_apply {report} {
   set net_weight [dict create]
   dict for {reference gates} $net_gates {
     set weight 1
-    if {[string match d:* $reference] || [dict exists $late "net:$reference"]} {
+    if {[regexp {^(qn|q|d):} $reference] || [dict exists $late "net:$reference"]} {
       set weight 4
     }
     dict set net_weight $reference $weight
@@ -402,33 +404,12 @@ proc eco_apply {report} {
   }
 
   # CONNECTIONS
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set lines {}
   foreach cell $::eco_cells {
     lassign $cell kind name pins
-    lassign [dict get $bound $name] spare distance timing
-    $spare setDoNotTouch 0
-    foreach iterm [$spare getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        [$iterm getNet] setDoNotTouch 0
-        $iterm disconnect
-      }
-    }
-    foreach {pin reference} $pins {
-      set iterm [$spare findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "[[$spare getMaster] getName] has no pin $pin (gate $name)"
-      }
-      set net [dict get $nets $reference]
-      $net setDoNotTouch 0
-      $iterm connect $net
+    set spare [lindex [dict get $bound $name] 0]
+    foreach net [eco_bind_gate $spare $pins $nets] {
       dict set touched [$net getName] $net
     }
-    $spare setDoNotTouch 1
-    lassign [eco_center $spare] sx sy
-    lappend lines [format "%-12s %-6s %-28s %-26s %8.1f %8.1f %8.1f" $name $timing [$spare getName] \
-      [[$spare getMaster] getName] [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] [expr {double($distance) / $dbu}]]
   }
   foreach rewire $::eco_rewires {
     lassign $rewire register pin reference
@@ -442,11 +423,240 @@ proc eco_apply {report} {
     dict set touched [[dict get $nets $reference] getName] [dict get $nets $reference]
   }
 
+  set ::eco_nets $nets
+  set ::eco_centers $centers
+  set ::eco_bound [dict create]
+  dict for {name entry} $bound {
+    dict set ::eco_bound $name [list [lindex $entry 0] [lindex $entry 2]]
+  }
+  set ::eco_touched $touched
+  return [dict values $touched]
+}
+
+# A spare takes a gate's pins: its inputs leave the group's tie net. A spare
+# that gives a gate back has its inputs tied again and its output opened.
+proc eco_bind_gate {spare pins nets} {
+  set touched {}
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  foreach {pin reference} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "[[$spare getMaster] getName] has no pin $pin"
+    }
+    set net [dict get $nets $reference]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    lappend touched $net
+  }
+  $spare setDoNotTouch 1
+  return $touched
+}
+
+proc eco_free_gate {spare} {
+  set block [ord::get_db_block]
+  if {![regexp {^(spare_g\d+)_} [$spare getName] -> group]} {
+    error "[$spare getName] is no spare cell"
+  }
+  set tie [$block findNet ${group}_tie]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+  set touched [list $tie]
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tie
+    }
+  }
+  $spare setDoNotTouch 1
+  $tie setDoNotTouch 1
+  return $touched
+}
+
+# TIMING REFINEMENT
+# With the gates connected, the change's endpoints are timed on placement
+# estimates at the slow corner. Each gate of the change on the worst path
+# tries the nearest free spares of its kinds and swaps with the nearest
+# gates of its kinds, and a change is kept where it raises the worst slack
+# over the endpoints. Rounds end when the worst slack
+# reaches the aim or no move helps.
+proc eco_endpoints {} {
+  set registers [eco_registers]
+  set pins {}
+  foreach rewire $::eco_rewires {
+    lassign $rewire register pin
+    lappend pins [get_pins "[[dict get $registers $register] getName]/$pin"]
+  }
+  return $pins
+}
+
+proc eco_worst {endpoints} {
+  estimate_parasitics -placement
+  set worst ""
+  set pin ""
+  foreach endpoint $endpoints {
+    set slack [get_property $endpoint slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set pin $endpoint
+    }
+  }
+  return [list $worst $pin]
+}
+
+proc eco_refine_timing {aim candidates rounds} {
+  set endpoints [eco_endpoints]
+  set gate_of [dict create]
+  dict for {name entry} $::eco_bound {
+    dict set gate_of [[lindex $entry 0] getName] $name
+  }
+  set cells [dict create]
+  foreach cell $::eco_cells {
+    dict set cells [lindex $cell 1] $cell
+  }
+  lassign [eco_worst $endpoints] worst pin
+  set start $worst
+  set moves 0
+  for {set round 0} {$round < $rounds && $worst < $aim} {incr round} {
+    set on_path {}
+    foreach end [find_timing_paths -to $pin -path_delay max] {
+      foreach point [get_property $end points] {
+        set inst [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[dict exists $gate_of $inst] && [dict get $gate_of $inst] ni $on_path} {
+          lappend on_path [dict get $gate_of $inst]
+        }
+      }
+    }
+    set improved 0
+    foreach name $on_path {
+      lassign [dict get $cells $name] kinds name pins
+      set here [lindex [dict get $::eco_bound $name] 0]
+      lassign [eco_center $here] x y
+      set choices {}
+      foreach spare [eco_free_spares_of $kinds] {
+        lassign [eco_center $spare] sx sy
+        lappend choices [list [expr {abs($sx - $x) + abs($sy - $y)}] $spare]
+      }
+      foreach choice [lrange [lsort -integer -index 0 $choices] 0 [expr {$candidates - 1}]] {
+        set spare [lindex $choice 1]
+        eco_free_gate $here
+        eco_bind_gate $spare $pins $::eco_nets
+        lassign [eco_worst $endpoints] slack worst_pin
+        if {$slack > $worst + 0.1} {
+          dict unset gate_of [$here getName]
+          dict set gate_of [$spare getName] $name
+          dict set ::eco_bound $name [list $spare [lindex [dict get $::eco_bound $name] 1]]
+          foreach net [concat [eco_gate_nets $here] [eco_gate_nets $spare]] {
+            dict set ::eco_touched [$net getName] $net
+          }
+          set worst $slack
+          set pin $worst_pin
+          set here $spare
+          set improved 1
+          incr moves
+        } else {
+          eco_free_gate $spare
+          eco_bind_gate $here $pins $::eco_nets
+        }
+      }
+
+      # Swaps with the nearest gates of the same kind, which may sit off
+      # the worst path on a spare that suits this gate better.
+      set others {}
+      dict for {other entry} $::eco_bound {
+        set spare [lindex $entry 0]
+        set other_kinds [lindex [dict get $cells $other] 0]
+        if {$other eq $name || [[$spare getMaster] getName] ni $kinds || [[$here getMaster] getName] ni $other_kinds} {
+          continue
+        }
+        lassign [eco_center $spare] sx sy
+        lappend others [list [expr {abs($sx - $x) + abs($sy - $y)}] $other $spare]
+      }
+      foreach choice [lrange [lsort -integer -index 0 $others] 0 [expr {$candidates - 1}]] {
+        lassign $choice distance other spare
+        set other_pins [lindex [dict get $cells $other] 2]
+        eco_free_gate $here
+        eco_free_gate $spare
+        eco_bind_gate $spare $pins $::eco_nets
+        eco_bind_gate $here $other_pins $::eco_nets
+        lassign [eco_worst $endpoints] slack worst_pin
+        if {$slack > $worst + 0.1} {
+          dict set gate_of [$here getName] $other
+          dict set gate_of [$spare getName] $name
+          dict set ::eco_bound $name [list $spare [lindex [dict get $::eco_bound $name] 1]]
+          dict set ::eco_bound $other [list $here [lindex [dict get $::eco_bound $other] 1]]
+          foreach net [concat [eco_gate_nets $here] [eco_gate_nets $spare]] {
+            dict set ::eco_touched [$net getName] $net
+          }
+          set worst $slack
+          set pin $worst_pin
+          set here $spare
+          set improved 1
+          incr moves
+        } else {
+          eco_free_gate $here
+          eco_free_gate $spare
+          eco_bind_gate $here $pins $::eco_nets
+          eco_bind_gate $spare $other_pins $::eco_nets
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts [format "timing refinement: worst slack %.1f ps to %.1f ps on placement estimates, %d moves" $start $worst $moves]
+  return [dict values $::eco_touched]
+}
+
+proc eco_gate_nets {spare} {
+  set nets {}
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc eco_free_spares_of {kinds} {
+  set free [eco_free_spares]
+  set spares {}
+  foreach kind $kinds {
+    if {[dict exists $free $kind]} {
+      lappend spares {*}[dict get $free $kind]
+    }
+  }
+  return $spares
+}
+
+proc eco_write_report {report} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set channel [open $report w]
   puts $channel [format "%-12s %-6s %-28s %-26s %8s %8s %8s" gate path "spare cell" kind "x (um)" "y (um)" "from (um)"]
-  puts $channel [join $lines \n]
+  foreach cell $::eco_cells {
+    set name [lindex $cell 1]
+    lassign [dict get $::eco_bound $name] spare timing
+    lassign [eco_center $spare] sx sy
+    lassign [dict get $::eco_centers $name] x y
+    puts $channel [format "%-12s %-6s %-28s %-26s %8.1f %8.1f %8.1f" $name $timing [$spare getName] \
+      [[$spare getMaster] getName] [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] \
+      [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
+  }
   close $channel
-  return [dict values $touched]
 }
 
 proc eco_output_iterm {inst} {

@@ -32,6 +32,9 @@ set out $::env(ECO_OUT)/final
 file mkdir $out
 
 # CHANGE
+# Gates on the worst changed path move between spares until it has this slack
+# on placement estimates, which read about 15 ps below the extracted route.
+set eco_slack_aim 30
 source $::env(ECO_CHANGE)
 set_routing_layers -signal $signal_layers -clock M4-M6
 foreach layer {M2 M4 M6} {
@@ -41,7 +44,9 @@ foreach layer {M3 M5} {
   set_global_routing_layer_adjustment $layer 0
 }
 global_route -start_incremental
-set touched [eco_apply $out/spares_used.rpt]
+eco_apply
+set touched [eco_refine_timing $eco_slack_aim 8 16]
+eco_write_report $out/spares_used.rpt
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
