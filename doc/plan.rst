@@ -873,8 +873,8 @@ ECO margin
 ~~~~~~~~~~
 
 A change built from spares costs delay: each gate is a spare some microns from the next, on a wire driven by a small
-cell. On the trial of the rounding change below, the greedy binding of 112 gates gave one to four hops of 20 to 60 um
-each and about 50 to 90 ps a gate at the slow corner. The registers that drive the partition's outputs (the resolved
+cell. On the trial of the rounding change below, the 120 gates stood 20 to 85 um from the logic that they join, at 40 to
+60 ps a gate at the slow corner. The registers that drive the partition's outputs (the resolved
 pixel, its valid, BIST status and busy) are where late changes to its results land, such as rounding, formats and
 clamps. Their paths came out of synthesis as ripple adders with 81 ps of slack after layout, which no spare change can
 fit. Synthesis therefore finishes every path into them 450 ps inside the period, by a synthesis-only constraint. After
@@ -887,29 +887,37 @@ Budget of the changed path
 The first revision rounds the resolve to nearest. The colour register of each channel loads floor((S + 4) / 8). That is
 the old D value, the output stage's 11-bit sum (bits 10 to 3) behind the register's load multiplexer, plus a carry-in
 of S[2] while the register loads, and the old D value itself while it holds. The change reads the old D nets and leaves
-the adder alone. S[2] and the load come from registers and arrive early. The increment's carries are built from pairs
-of old bits, so that no output is more than five gates behind an old D net.
+the adder alone. S[2] is built again from bits 0 to 2 of the two registered half sums, and the load is a register, so
+both arrive early, but the new gates load the same register outputs that start the adder. The increment's carries are
+built from pairs of old bits, so that no output is more than five gates behind an old D net.
 
-At the slow corner the budget is:
+We budgeted the path at the slow corner on a trial of the change on a scratch base, before the ECO stage was written,
+and the table holds what the trial measured on its worst changed path (``color[31]``, extracted):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - ps
-   * - old D value at the register, latest bit (after the margin above)
-     - 690
-   * - five spare gates, 45 to 90 ps each with a hop of up to 30 um
-     - 330
-   * - the old D net's driver with two to three spare loads
-     - 60
+   * - old D value at its driver's output, with two spare gates as new loads (10 fF, 103 ps in the driver)
+     - 748
+   * - five spare gates and their wires, 39 to 61 ps each
+     - 260
+   * - arrival at the register
+     - 1,008
    * - required at the register (period, clock arrival, uncertainty and setup)
-     - 1,035 to 1,045
+     - 1,038
+   * - slack
+     - +31
 
-This leaves about 0 to 40 ps, so the binding of gates to spares decides the result. Gates behind an old D value bind
-first, each to the nearest free spare of its kinds. Moves and swaps then shorten the change's wires, counted as the half
-perimeter of each net over its gates and its base driver or register pin, with the late nets weighted four times. The
-carries with four loads take x2 cells.
+The 120 gates (30 a channel) stand 34 um on average from the logic that they join, 71 of them more than 30 um, so the
+binding decides the result. Gates behind an old D value bind first, each to the nearest free spare of its kinds.
+Moves and swaps then shorten the change's wires, counted as the half perimeter of each net over its gates and its base
+driver or register pin. Late nets and every base net that a new gate reads count four times, since a register output
+that a new gate reads also starts the base's own paths. Last, the gates on the worst changed path try the nearest free
+spares and swaps with gates of their kinds, kept where the slack on placement estimates rises, until it reads 30 ps.
+The gates with four loads take x2 cells. On the trial the greedy binding alone gave -313 ps, the wire refinement -3 ps
+and the timing refinement +31 ps.
 
 ECO stage
 ~~~~~~~~~
