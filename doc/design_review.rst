@@ -177,3 +177,93 @@ scan shift and capture through the 16 new gates, the occupancy gate enables' tim
      - closed: the partition's setup +23.9 ps and hold +3.1 ps in its whole sign-off (run
        ``2026-12-25-release-1.1-part``)
 
+
+Release 1.2
+-----------
+
+Release 1.2 adds to the base what a metal revision needs (spare cells at both levels, the revision field of tie-cell
+pairs and a synthesis margin on the partition's output registers), and its first revision as an ECO: the resolve rounds
+to nearest and the ID reads 0x464D5502. The plan's section on metal revisions was reviewed against the requirements and
+the FMU interface before the base was laid out for its record, by working the rounding change through it. T1 to T4 came
+from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1 to M5 from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The output stage's 11-bit add came out of synthesis as a ripple of full adders, with 81 ps of slack at the colour
+       registers after layout. The rounding's five spare gates need about 260 ps, and the first trial missed by 876 ps.
+     - high
+     - Synthesis finishes every path into the partition's output registers 450 ps inside the period (146 more cells).
+       They then have 350 ps or more after layout.
+     - the revision's changed paths (``changed_paths.rpt``) and the sign-off's slack on ``fmu_part_eco``
+     - closed on the trial base (+30.9 ps); the sign-off of the revision is pending
+   * - T2
+     - Binding each gate to the nearest free spare, scarcest kind first, spread one channel's gates over groups up to
+       85 um apart, and the changed path read -313 ps.
+     - high
+     - Late gates bind first, then moves and swaps shorten the change's wires, then the gates on the worst changed path
+       move and swap by their slack on placement estimates.
+     - the revision's changed paths
+     - closed on the trial base: -313, -3 and then +30.9 ps
+   * - T3
+     - Each spare group's tie cell and its net were both named ``spare_gNN_tie``, and the sign-off's netlist reader
+       stopped on the revision's equiv, rtl, structure and frozen checks.
+     - high
+     - The tie cell is named ``spare_gNN_tielo``.
+     - the sign-off's structure, equiv and lvs on a base with spares
+     - closed: structure passes at both levels, equiv and lvs at the partition
+   * - T4
+     - The revision wrapper's tie cells have no Verilog model in the kit's sequential file, and the mutant tests' bench
+       no longer built.
+     - medium
+     - The bench and the simulator read the kit's combinational models too.
+     - ``make mutant-tests`` and ``make mutant-tests-eco``
+     - closed: the revision's mutant tests catch 3 of 3
+   * - M1
+     - Release 1.1 has no spares and no tie pairs, so its parts cannot take this revision, and a base that gains them
+       is a new base that was never signed off.
+     - high
+     - The spare build is the base of release 1.2, with its own whole sign-off and a committed GDS record, and
+       ``make signoff`` stops when a rebuilt base differs from the record. Parts of release 1.1 need a base respin for
+       any change.
+     - ``make check-base-gds`` (its case of wrong sums is rejected) and the base's record run
+     - open: the base's record run is under way
+   * - M2
+     - The plan's budget table added to 1,080 ps against 1,035 to 1,045 ps required, while it claimed 0 to 40 ps left,
+       and it gave 112 gates and hops of up to 30 um where the trial had 120 gates, 71 of them more than 30 um away.
+     - medium
+     - The table holds the trial's measured figures, and the revision's sign-off slack is the criterion.
+     - the plan's budget table
+     - closed
+   * - M3
+     - The round bit's gates read the low bits of the half sums, which start the adder's own paths. Bound last and far
+       away, they loaded ``far_sum_q[3][1]`` with 14 fF and 183 ps of slew.
+     - medium
+     - Base nets that new gates read count four times in the binding, and the timing refinement times the whole path
+       from those registers.
+     - the revision's changed paths
+     - closed on the trial base
+   * - M4
+     - After the rounding, no free XOR2 stands within 29 um of the resolve's registers, and the mix's OAI21, AOI22 and
+       BUFx2 go unused by it.
+     - medium
+     - None in the base. The grid follows the floorplan and the logic's density and was not chosen for this change, and
+       the mix is the one a logic change in this design needs. A second change near the resolve would take spares
+       30 um and more away, as this one does, and the record lists what is left.
+     - the revision's run record (spares used and left)
+     - accepted
+   * - M5
+     - Comments gave 300 ps for the synthesis margin and a weight of three for late nets, where the code used 450 ps
+       and four, and the x2 choice named a gate with two loads.
+     - low
+     - Comments and the x2 choice follow the code and the loads.
+     - reading
+     - closed
