@@ -52,9 +52,38 @@ Last trial (e5)
   partition's own setup and hold read +23.6 and +6.6 ps, as on the base.
 - Top: bits 0 and 1 of the revision field moved to their other tie cells, 2 nets routed again, 0 router markers.
   Setup +30.9 ps and hold +8.8 ps.
-- The top's own skew read 52.9 ps at the slow corner (46.4 fast), over its 50 ps share. The latest flops are the
-  crossbar's lane registers behind their transport gates, whose trees reach over 100 um of the strip; a trial without
-  the top's spares read 41.8 ps slow and 49.2 ps fast, and one with a tighter tree limit was the same tree. This is
-  open.
+- The top's own skew read 52.9 ps at the slow corner (46.4 fast), over its 50 ps share.
+
+Top skew
+--------
+
+The latest flops of the top are the crossbar's lane registers behind their transport gates. Lane 6's gate stands at
+(274, 44) um and its tree reaches flops 100 um away along the strip, through a BUFx6f 62 um from the gate's buffer. Four
+trials from the same routed top (slow / fast corner skew of the top's share):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - skew, ps
+   * - s0
+     - the base as above
+     - 52.9 / 46.4
+   * - s1
+     - the ECO's clock balance upsizes buffers of flops 36 ps late in place of 42
+     - 51.3 / 49.1
+   * - s2
+     - the tree builder held to 20 ps in place of 30 (the same tree came out: 21.9 ps before routing)
+     - 52.9 / 46.4
+   * - s3
+     - the balance marks flops late at the slow corner too (22 buffers upsized)
+     - 56.2 / 54.5
+   * - s4
+     - the top laid out without its spare groups (from synthesis)
+     - 41.8 / 49.2
+
+Upsizing a leaf loads the branch above it, and s3 made the latest flop later. None of these is kept, and the top's
+share stays open on the base.
 
 Not checked here: the sign-off on these layouts, the own checks, and the GDS layers that the revision changes.

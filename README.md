@@ -40,6 +40,9 @@ the register files rest on their typical-only view and are estimates.
 | quarter-load power, standard cells | at most 40% of full load | | 32.8% (38.0 mW) | `make check-power` |
 | SLVT share | at most 35% of cells | 5.7% | 10.5% (block 6.4%) | `make check-slvt` |
 | die area | at most 10,263 and 126,646 um2 | 10,262 um2 (114.48 x 89.64 um) | 126,645 um2 (503.28 x 251.64 um) | whole sign-off, goals |
+| partition utilization | 54% | 53.9% placed (check window 52 to 55%), 55.7% final with tree, repair and hold cells | | placement report; final DEF |
+| no macro port enabled in a cycle without an access | none | | 0 in 21 checks of all 128 ports (64 register files, read and write enables) over 63,164 core cycles of the 12 runs | bench's macro access check, whole sign-off bench |
+| BIST and scan shift on the final netlist | pass | scan: 8 chains | BIST: `bist` and `bist_stuck` in each of the 8 partitions (9 runs) on the whole final netlist; scan: 78 chains of the block | `make check-bist-netlist`, `make check-scan` |
 | channels between partitions | at most 12 um | | 11.66 and 11.88 um | placement |
 | scan chains | at most 500 flops | 8 of 418 to 419 | 78 in the block, of 80 to 469 | `make check-scan` |
 | DRC and LVS | clean | pass | pass | whole sign-off |
