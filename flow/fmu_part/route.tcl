@@ -55,6 +55,10 @@ repair_hold -setup_margin 5 -hold_margin 5
 # Cells sized or swapped beyond what their slack needs switch more load than
 # they must, so the spare slack goes back to power.
 repair_timing -recover_power 100
+# Hold cells at the register files' data pins can drive long wires at the
+# weakest delay cell's slew, which the first design repair never saw, so the
+# design rules are repaired once more.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement -verbose
