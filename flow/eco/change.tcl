@@ -704,10 +704,16 @@ proc eco_retie {prefix value width report} {
     }
     $net setDoNotTouch 0
     $output disconnect
-    if {[$free_output getNet] ne "NULL"} {
+    set free_net [$free_output getNet]
+    if {$free_net ne "NULL"} {
       $free_output disconnect
+    } else {
+      set free_net [odb::dbNet_create [ord::get_db_block] eco_revision_free_$bit]
     }
     $free_output connect $net
+    # The cell that gives up the bit keeps an open net, as the free cell of
+    # each pair has in the base, so that the netlist keeps every cell.
+    $output connect $free_net
     foreach inst [list $current $target] {
       $inst setDoNotTouch 1
     }
