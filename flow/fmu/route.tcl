@@ -60,15 +60,31 @@ repair_timing -setup -setup_margin 25
 detailed_placement
 
 # The incremental route ends without an error where overflow is left, but it
-# writes its congestion report only then. Any report stops the stage, and the
-# database is kept for a look at the map.
+# writes its congestion report only then. The report also lists edges filled
+# exactly to their capacity, which are not overflow. An edge over its capacity
+# stops the stage, and the database is kept for a look at the map.
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 if {[file exists $out/congestion_repair.rpt]} {
   set channel [open $out/congestion_repair.rpt]
-  set overflow [regexp -all -line {^violation type: .* congestion$} [read $channel]]
+  set text [read $channel]
   close $channel
-  save_stage $out/overflow.odb
-  error "global routing left overflow on $overflow gcell edges, listed in $out/congestion_repair.rpt"
+  set overflow 0
+  set full 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage > $capacity} {
+      incr overflow
+    } else {
+      incr full
+    }
+  }
+  if {$overflow + $full != [regexp -all -line {^violation type: } $text]} {
+    error "unread lines in $out/congestion_repair.rpt"
+  }
+  puts "global route after repair: $overflow gcell edges over capacity, $full filled to it"
+  if {$overflow > 0} {
+    save_stage $out/overflow.odb
+    error "global routing left overflow on $overflow gcell edges, listed in $out/congestion_repair.rpt"
+  }
 }
 check_placement -verbose
 
