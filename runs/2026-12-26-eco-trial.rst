@@ -206,3 +206,11 @@ What failed or was not checked
   levels check were not run, and the bench would fail, since its model knows neither change.
 - The top's run read a partition report whose verdict is FAIL, and judges the top by the partition's views, not flat.
 - Neither level's figures are recorded in runs/signoff.csv, and the trial's build folders were deleted afterwards.
+
+Faults of the base that the trial showed, and their fixes
+---------------------------------------------------------
+
+- The delay cells' slew: the partition's route stage repairs design rules once more after its power recovery (commit
+  ``4dd836e``). In the base's record run the partition's electrical check then passed 13 of 13 items.
+- The 8 removed cells at the top: the tie cell that gives up a revision bit now keeps an open net, as the free cell of
+  each pair has in the base (commit ``13286e7``), so the revision's netlist keeps every cell.
