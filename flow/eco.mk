@@ -148,3 +148,15 @@ check-base-gds: $(PART)/final/fmu_part.gds $(TOP)/final/fmu.gds
 
 check-base-gds-against:
 	$(call check_base_gds,$(BASE_AGAINST))
+
+# LIBERTY CHANGES
+# The partition's timing views of the base and the revision, arc by arc at a
+# moderate input slew and output load, for the integration notes.
+.PHONY: eco-liberty
+
+eco-liberty: $(ECO_PART_VIEW_FILES) $(PART_VIEW_FILES)
+	@for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/lib_compare.py $(PART)/views/fmu_part_$$corner.lib $(ECO_PART)/views/fmu_part_$$corner.lib \
+	    --slew 20 --load 1 --threshold 1 > $(ECO)/liberty_$$corner.txt || exit 1; \
+	  echo "$$corner: $$(head -2 $(ECO)/liberty_$$corner.txt | tr '\n' ' ')"; \
+	done

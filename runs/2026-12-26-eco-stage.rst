@@ -83,7 +83,9 @@ trials from the same routed top (slow / fast corner skew of the top's share):
      - the top laid out without its spare groups (from synthesis)
      - 41.8 / 49.2
 
-Upsizing a leaf loads the branch above it, and s3 made the latest flop later. None of these is kept, and the top's
-share stays open on the base.
+Upsizing a leaf loads the branch above it, and s3 made the latest flop later. None of these is kept. The partition's
+slew fix (commit ``4dd836e``) then changed its timing views, and the top rebuilt on them (commit ``a46e2ee``) read 49.0
+ps slow, 40.9 ps fast and 37.2 ps typical, within its share but with 1 ps to spare at the slow corner. A tree limit
+of 20 ps and a clock wire estimate on M5 gave the same tree on that top too.
 
 Not checked here: the sign-off on these layouts, the own checks, and the GDS layers that the revision changes.
