@@ -8,6 +8,7 @@ include tools/mutant_tests.mk
 
 MUTANT_DIR    = $(BUILD)/mutant_proofs
 MUTANT_BUDGET ?= 600
+MUTANT_RTL    ?= rtl
 
 # PROVED, AND THE CASE
 MUTANT_PROOFS = fmu_part-97 fmu_part-109 fmu_part-106 fmu-102
@@ -87,9 +88,9 @@ MODEL_STRIP = -e '/^  initial begin/,/^  end/d' -e '/^  always @(posedge [rw]clk
 mutant-proof-%: tests/mutants/%.patch
 	@rm -rf $(MUTANT_DIR)/$*
 	@mkdir -p $(MUTANT_DIR)/$*/in $(MUTANT_DIR)/$*/src/tests $(MUTANT_DIR)/$*/ref/tests
-	@cp -r rtl models $(MUTANT_DIR)/$*/src/
+	@cp -r $(MUTANT_RTL) models $(MUTANT_DIR)/$*/src/
 	@cp -r tests/mutants $(MUTANT_DIR)/$*/src/tests/
-	@cp -r rtl models $(MUTANT_DIR)/$*/ref/
+	@cp -r $(MUTANT_RTL) models $(MUTANT_DIR)/$*/ref/
 	@cp -r tests/mutants $(MUTANT_DIR)/$*/ref/tests/
 	@for side in src ref; do \
 	  sed $(MODEL_STRIP) models/fakeregfile_128x64.sv > $(MUTANT_DIR)/$*/$$side/models/fakeregfile_128x64.sv; \
