@@ -91,7 +91,8 @@ check-skew: $(CHECKS)/cases/flat_case.log $(foreach session,$(SKEW_SESSIONS),$(C
 XPROP_FILES      ?= $(TOP_FILES)
 XPROP_PART_FILES ?= $(PART_FILES)
 XPROP_EVENTS     ?= both core reg
-XPROP_BENCH       = $(wildcard models/*.sv) $(SIM_CELLS) checks/fourstate_tb.sv
+FOURSTATE_BENCH  ?= checks/fourstate_tb.sv
+XPROP_BENCH       = $(wildcard models/*.sv) $(SIM_CELLS) $(FOURSTATE_BENCH)
 XPROP_RUN         = $(SIM_TOP) fourstate_tb
 XPROP_PART_RUN    = $(SIM_TOP) fourstate_part_tb
 XPROP_CASE        = $(CHECKS)/xprop/case

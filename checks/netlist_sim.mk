@@ -165,10 +165,10 @@ check-xprop-netlist: $(XPROP_CELLS)/models.txt
 	  case $$level in \
 	    fmu) python3 -c "$$XPROP_OPEN_RESET" $(NETSIM_TOP_NETLIST) "$$register" $$copy \
 	         && scripts/xprop_check $$log $(XPROP_RUN) $(SIM_NOTIMING) rtl/fmu_pkg.sv $$copy $(NETSIM_PART_NETLIST) \
-	            $(NETSIM_MODELS) checks/fourstate_tb.sv > $$log.out 2>&1 ;; \
+	            $(NETSIM_MODELS) $(FOURSTATE_BENCH) > $$log.out 2>&1 ;; \
 	    fmu_part) python3 -c "$$XPROP_OPEN_RESET" $(NETSIM_PART_NETLIST) "$$register" $$copy \
 	         && scripts/xprop_check $$log $(XPROP_PART_RUN) $(SIM_NOTIMING) rtl/fmu_pkg.sv $$copy \
-	            $(NETSIM_MODELS) checks/fourstate_tb.sv > $$log.out 2>&1 ;; \
+	            $(NETSIM_MODELS) $(FOURSTATE_BENCH) > $$log.out 2>&1 ;; \
 	    *) echo "unknown level $$level in $(XPROP_NETLIST_CASE)"; false ;; \
 	  esac; \
 	  status=$$?; \
@@ -179,12 +179,12 @@ check-xprop-netlist: $(XPROP_CELLS)/models.txt
 	if [ $$count -eq 0 ]; then echo "no lines in $(XPROP_NETLIST_CASE)"; failed=1; fi; \
 	echo "four-state run, netlist of the partition"; \
 	start=$$(date +%s%N); \
-	scripts/xprop_check $(NETSIM)/xprop/part.log $(XPROP_PART_RUN) $(NETSIM_PART) checks/fourstate_tb.sv || failed=1; \
+	scripts/xprop_check $(NETSIM)/xprop/part.log $(XPROP_PART_RUN) $(NETSIM_PART) $(FOURSTATE_BENCH) || failed=1; \
 	echo "took $(netsim_elapsed)"; \
 	for event in $(XPROP_EVENTS); do \
 	  echo "four-state run, netlist of the top with the partition's, reset event $$event"; \
 	  start=$$(date +%s%N); \
-	  scripts/xprop_check $(NETSIM)/xprop/top_$$event.log $(XPROP_RUN) $(NETSIM_TOP) checks/fourstate_tb.sv +reset=$$event \
+	  scripts/xprop_check $(NETSIM)/xprop/top_$$event.log $(XPROP_RUN) $(NETSIM_TOP) $(FOURSTATE_BENCH) +reset=$$event \
 	    || failed=1; \
 	  echo "took $(netsim_elapsed)"; \
 	done; \

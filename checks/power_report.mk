@@ -7,14 +7,20 @@ CHECK_TIMEOUT ?= 3600
 
 POWER_REPORT_DIR  ?= $(BUILD)/power_report
 POWER_REPORT_WORK ?= $(POWER_REPORT_DIR)/work
-POWER_REPORT_ARGS  = --top-netlist $(BUILD)/fmu/final/final.v --part-netlist $(BUILD)/fmu_part/final/final.v \
-  --top-spef $(BUILD)/fmu/final/fmu.spef --part-spef $(BUILD)/fmu_part/final/fmu_part.spef \
-  --signoff $(BUILD)/signoff --platform $(PLATFORM)
+POWER_REPORT_RUN  ?= python3 scripts/power_report.py
+REPORT_TOP_NETLIST  ?= $(BUILD)/fmu/final/final.v
+REPORT_PART_NETLIST ?= $(BUILD)/fmu_part/final/final.v
+REPORT_TOP_SPEF     ?= $(BUILD)/fmu/final/fmu.spef
+REPORT_PART_SPEF    ?= $(BUILD)/fmu_part/final/fmu_part.spef
+REPORT_SIGNOFF      ?= $(BUILD)/signoff
+POWER_REPORT_ARGS  = --top-netlist $(REPORT_TOP_NETLIST) --part-netlist $(REPORT_PART_NETLIST) \
+  --top-spef $(REPORT_TOP_SPEF) --part-spef $(REPORT_PART_SPEF) \
+  --signoff $(REPORT_SIGNOFF) --platform $(PLATFORM)
 
 .PHONY: power-report power-report-bad
 
 power-report: power-report-bad
-	python3 scripts/power_report.py --work $(POWER_REPORT_WORK) --out $(POWER_REPORT_DIR) $(POWER_REPORT_ARGS) \
+	$(POWER_REPORT_RUN) --work $(POWER_REPORT_WORK) --out $(POWER_REPORT_DIR) $(POWER_REPORT_ARGS) \
 	  --pnr "$(PNR)" --verilator $(VERILATOR) --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
 
 # Tables with one row taken out, and with a line that cannot be read, must fail.
@@ -33,8 +39,8 @@ power-report-bad:
 # Full-load power of the standard cells and the clock tree by unit and class, from the power report's
 # workload run on the same netlists, at the typical corner with leakage at the slow one as well.
 POWER_BREAKDOWN_DIR ?= $(BUILD)/power_breakdown
-POWER_BREAKDOWN_ARGS = --top-netlist $(BUILD)/fmu/final/final.v --part-netlist $(BUILD)/fmu_part/final/final.v \
-  --top-spef $(BUILD)/fmu/final/fmu.spef --part-spef $(BUILD)/fmu_part/final/fmu_part.spef --platform $(PLATFORM)
+POWER_BREAKDOWN_ARGS = --top-netlist $(REPORT_TOP_NETLIST) --part-netlist $(REPORT_PART_NETLIST) \
+  --top-spef $(REPORT_TOP_SPEF) --part-spef $(REPORT_PART_SPEF) --platform $(PLATFORM)
 
 .PHONY: power-breakdown power-breakdown-bad
 

@@ -45,6 +45,7 @@ check-scan-bad:
 # The top's own nets take wire estimates from its placement until its routed parasitics exist.
 # The layout's outputs are read as they stand and never made from here.
 TOP_POWER_SPEF = $(or $(TOP_SPEF),$(POWER_DIR)/fmu_estimate.spef)
+POWER_RATIOS_RUN ?= python3 scripts/power_ratios.py
 
 check-power:
 	@mkdir -p $(POWER_DIR)
@@ -52,7 +53,7 @@ check-power:
 	  POWER_PART_LEF=$(BUILD)/fmu_part/views/fmu_part.lef POWER_PART_LIB=$(BUILD)/fmu_part/views/fmu_part_typical.lib \
 	  timeout $(CHECK_TIMEOUT) $(PNR) scripts/power_ratios.tcl > $(POWER_DIR)/estimate.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/estimate.log; echo "power ratios: FAIL: the top's wire estimate failed"; exit 1; })
-	python3 scripts/power_ratios.py --work $(POWER_DIR) --top-netlist $(TOP_FINAL) --part-netlist $(PART_FINAL) \
+	$(POWER_RATIOS_RUN) --work $(POWER_DIR) --top-netlist $(TOP_FINAL) --part-netlist $(PART_FINAL) \
 	  --part-spef $(PART_SPEF) --top-spef $(TOP_POWER_SPEF) --pnr "$(PNR)" --verilator $(VERILATOR) \
 	  --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
 

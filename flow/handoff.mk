@@ -138,6 +138,7 @@ handoff: handoff-gds handoff-views handoff-sdc handoff-pins
 MODEL_CORNERS = slow typical fast
 MODEL_WORK    = $(CHECKS)/model
 MODEL_CASE    = $(CASES)/model_check_shift.txt
+MODEL_VIEWS  ?= $(TOP)/views
 
 # $(1) corner, $(2) corner before it
 define model_session
@@ -156,7 +157,7 @@ $(eval $(call model_session,typical,slow))
 $(eval $(call model_session,fast,typical))
 
 check-model: $(foreach corner,$(MODEL_CORNERS),$(MODEL_WORK)/flat_$(corner).txt)
-	@python3 scripts/model_check.py case --corner slow --model $(TOP)/views/fmu_slow.lib --case $(MODEL_CASE) \
+	@python3 scripts/model_check.py case --corner slow --model $(MODEL_VIEWS)/fmu_slow.lib --case $(MODEL_CASE) \
 	  --out $(MODEL_WORK)/case.lib > $(MODEL_WORK)/case.expect
 	@python3 scripts/model_check.py compare --excerpt --model $(MODEL_WORK)/case.lib --flat $(MODEL_WORK)/flat_slow.txt \
 	  --report $(MODEL_WORK)/case.rpt > $(MODEL_WORK)/case.log; status=$$?; \
@@ -166,7 +167,7 @@ check-model: $(foreach corner,$(MODEL_CORNERS),$(MODEL_WORK)/flat_$(corner).txt)
 	else echo "the model check did not reject $(MODEL_CASE) as expected, see $(MODEL_WORK)/case.log"; exit 1; fi
 	@failed=0; \
 	for corner in $(MODEL_CORNERS); do \
-	  python3 scripts/model_check.py compare --model $(TOP)/views/fmu_$$corner.lib --flat $(MODEL_WORK)/flat_$$corner.txt \
+	  python3 scripts/model_check.py compare --model $(MODEL_VIEWS)/fmu_$$corner.lib --flat $(MODEL_WORK)/flat_$$corner.txt \
 	    --report $(MODEL_WORK)/compare_$$corner.rpt || failed=$$((failed + 1)); \
 	done; \
 	echo "model check: $$(( $(words $(MODEL_CORNERS)) - failed )) of $(words $(MODEL_CORNERS)) corners within tolerance"; \
