@@ -25,6 +25,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include tools/eco.mk
 include tools/mutant_tests_eco.mk
+include flow/eco_checks.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.
