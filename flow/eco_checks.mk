@@ -2,7 +2,7 @@
 # The base's own checks run again on the metal revision, each step in a make call of its own with
 # the revision's netlists, parasitics, views, RTL copy and bench. The base's scan chains hold,
 # since the revision moves no flop. Every output goes under $(ECO)/checks.
-.PHONY: checks-eco power-report-eco
+.PHONY: checks-eco power-report-eco eco-masks
 
 ECO_CHECKS_DIR  = $(ECO)/checks
 ECO_CHECK_STEPS ?= check-own check-scan check-scan-bad check-power check-power-bad check-bist-netlist check-xprop-netlist \
@@ -120,3 +120,31 @@ power-report-eco: power-report
 	exit $$missing
 
 endif
+
+# MASKS
+# Each level's revision GDS against the base's, layer by layer, flattened from the top cell. A
+# metal revision may change the metal and via layers from M1 up, and every other layer must be
+# equal. The case adds a gate shape to the revised partition in memory, which must be rejected.
+ECO_MASK_METAL ?= 19 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
+ECO_MASKS_DIR   = $(ECO_CHECKS_DIR)/masks
+ECO_MASK_CASE   = $(CASES)/eco_masks_gate_shape.txt
+ECO_MASK_REJECT = fmu_part masks: FAIL: layers outside the metal revision differ: 7/0 (Gate drawing)
+
+gds_xor = $(KLAYOUT_PYTHON) scripts/gds_xor.py --names $(PLATFORM)/KLayout/asap7.lyp --metal "$(ECO_MASK_METAL)" \
+  --threads $(THREADS)
+
+eco-masks:
+	@mkdir -p $(ECO_MASKS_DIR)
+	@if $(gds_xor) --level fmu_part --base $(PART)/final/fmu_part.gds --revision $(ECO_PART)/final/fmu_part.gds \
+	  --case $(ECO_MASK_CASE) > $(ECO_MASKS_DIR)/case.log 2>&1; then \
+	  echo "the mask check passed $(ECO_MASK_CASE), see $(ECO_MASKS_DIR)/case.log"; exit 1; \
+	elif grep -qxF '$(ECO_MASK_REJECT)' $(ECO_MASKS_DIR)/case.log; then \
+	  echo "the mask check rejects $(ECO_MASK_CASE): 7/0 differs"; \
+	else echo "the mask check failed $(ECO_MASK_CASE) without its fault, see $(ECO_MASKS_DIR)/case.log"; exit 1; fi
+	@failed=0; \
+	for level in fmu_part fmu; do \
+	  $(gds_xor) --level $$level --base $(BUILD)/$$level/final/$$level.gds --revision $(ECO)/$$level/final/$$level.gds \
+	    > $(ECO_MASKS_DIR)/$$level.log 2>&1 || failed=1; \
+	  cat $(ECO_MASKS_DIR)/$$level.log; \
+	done; \
+	exit $$failed
