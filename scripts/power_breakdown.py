@@ -37,6 +37,7 @@ PART_UNITS = [
     ("resolve", r"^(u_resolve|sum_valid|rs_valid|rs_step_q|u_gate_resolve)"),
     ("BIST", r"^(u_bist|bist_|u_gate_bist)"),
     ("control", r"^(rst_q|busy)"),
+    ("spare cells", r"^spare_g"),
     ("register files", r"^g_slot\S*u_sram"),
     ("register file pins", r"^$"),
 ]
@@ -48,6 +49,7 @@ TOP_UNITS = [
     ("register port", r"^(u_reg_side|u_core_regs)"),
     ("activity and branch gates", r"^(u_activity|g_part\[[0-9]\]\.u_gate)"),
     ("sequencer and reset", r"^(u_sequencer|u_reset)"),
+    ("spare cells", r"^spare_g"),
     ("partition pins", r"^g_part\[[0-9]\]\.u_part$"),
     ("register file pins", r"^$"),
 ]
