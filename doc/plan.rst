@@ -929,7 +929,9 @@ revision value from the patched wrapper and moves each changed bit to the other 
 the wires of every net whose pins changed, route those nets again by an incremental global route and the detailed
 router, and leave every other wire, every cell place and size and the clock tree as they were. Timing that a change
 costs is repaired with further spares and wires only. The sign-off's frozen check holds ports, placement, base layers,
-clock tree, pins, pin order and outline to the base's final database.
+clock tree, pins, pin order and outline to the base's final database. ``make eco-masks`` XORs each level's GDS
+against the base's, layer by layer and flattened from the top cell, and fails where any layer other than metal and
+via from M1 up differs, so the revision's list of masks made again comes from the layouts themselves.
 
 Test
 ----
