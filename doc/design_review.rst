@@ -204,7 +204,7 @@ from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1
      - Synthesis finishes every path into the partition's output registers 450 ps inside the period (146 more cells).
        They then have 350 ps or more after layout.
      - the revision's changed paths (``changed_paths.rpt``) and the sign-off's slack on ``fmu_part_eco``
-     - closed on the trial base (+30.9 ps); the sign-off of the revision is pending
+     - closed: the revision's changed paths read +29.1 ps, and its partition passes the sign-off
    * - T2
      - Binding each gate to the nearest free spare, scarcest kind first, spread one channel's gates over groups up to
        85 um apart, and the changed path read -313 ps.
@@ -235,7 +235,8 @@ from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1
        ``make signoff`` stops when a rebuilt base differs from the record. Parts of release 1.1 need a base respin for
        any change.
      - ``make check-base-gds`` (its case of wrong sums is rejected) and the base's record run
-     - open: the base's record run is under way
+     - the base's record run passed at both levels and its GDS is recorded; the one-call closing run of both
+       revisions is still to be made
    * - M2
      - The plan's budget table added to 1,080 ps against 1,035 to 1,045 ps required, while it claimed 0 to 40 ps left,
        and it gave 112 gates and hops of up to 30 um where the trial had 120 gates, 71 of them more than 30 um away.
@@ -250,7 +251,8 @@ from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1
      - Base nets that new gates read count four times in the binding, and the timing refinement times the whole path
        from those registers.
      - the revision's changed paths
-     - closed on the trial base
+     - closed: the changed paths meet (+29.1 ps), with ``far_sum_q[3][1]`` still at 15 fF and 147 ps clock to
+       output, inside the budget
    * - M4
      - After the rounding, no free XOR2 stands within 29 um of the resolve's registers, and the mix's OAI21, AOI22 and
        BUFx2 go unused by it.

@@ -3,7 +3,8 @@ Metal ECO stage trials, 2026-12-26
 
 Scratch layouts of both levels of the release 1.2 base, each followed by the metal-only ECO stage with the rounding
 change list (``eco/fmu_part_round.tcl``) and the revision field (``eco/fmu_revision.tcl``), made while the stage and the
-base's spare cells were written. They are not the recorded base: the base's own record run starts from commit
+base's spare cells were written, from scripts that were committed as they settled (e5 at ``7473894``; e1 to e4 ran
+on scripts in between commits). They are not the recorded base: the base's own record run starts from commit
 ``c02c84b``. Figures are from the flow's own extraction and reports, not from the sign-off.
 
 What decided the design

@@ -31,3 +31,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-25-release-1.1-top-r,2026-12-25,0da4350,fmu,release run,23.2,0,9.0,0,0,4549,29689,2026-12-25-release-1.1.rst
 2026-12-26-drc-seed2-part,2026-12-26,3212072,fmu_part,DRC second draw (--seed 2),,,,,0,,,2026-12-26-review-runs.rst
 2026-12-26-drc-seed2-top,2026-12-26,3212072,fmu,DRC second draw (--seed 2),,,,,0,,,2026-12-26-review-runs.rst
+2026-12-26-eco-stage-e1,2026-12-26,,fmu_part,metal ECO stage (trial base),-875.9,,,,0,,,2026-12-26-eco-stage.rst
+2026-12-26-eco-stage-e5,2026-12-26,7473894,fmu_part,metal ECO stage (trial base),30.9,0,6.6,0,0,,,2026-12-26-eco-stage.rst
+2026-12-26-eco-trial-part,2026-12-26,c02c84b,fmu_part,trial metal change (frozen equiv rtl slack electrical),31.0,0,7.9,,,,,2026-12-26-eco-trial.rst
+2026-12-26-eco-trial-top,2026-12-26,c02c84b,fmu,trial metal change (frozen equiv rtl slack electrical),31.7,0,8.8,,,,,2026-12-26-eco-trial.rst
+2026-12-26-release-1.2-base-part-1,2026-12-26,c02c84b,fmu_part,whole sign-off (failed electrical),,,,0,0,3242,22972,2026-12-26-release-1.2-base.rst
+2026-12-26-release-1.2-base-part,2026-12-26,a46e2ee,fmu_part,whole sign-off,29.9,0,7.4,0,0,3242,22972,2026-12-26-release-1.2-base.rst
+2026-12-26-release-1.2-base-top,2026-12-26,a46e2ee,fmu,whole sign-off,20.4,0,10.1,0,0,4787,31849,2026-12-26-release-1.2-base.rst
+2026-12-26-release-1.2-revision-part,2026-12-26,c49ae62,fmu_part,metal revision whole sign-off,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2-revision.rst
