@@ -1061,6 +1061,11 @@ top's synthesis passed 8 GB within two minutes, and they stretch both resets to 
 Five survivors stay open. Each is read as reachable only through inputs that the design never gives, but the
 checker did not prove it, so each counts as a survivor.
 
+The base of release 1.2 draws the same mutants, with the same verdicts. The metal revision's draw is the base's too:
+only one top mutant moved, from line 110 to line 113 of the resolve's file, and the bench still catches it. No mutant
+falls in the rounding. The three survivors that assertions answer are run again on the revision's RTL and bench by
+``make mutant-tests-eco``, and the four proofs cover the revision's unchanged BIST.
+
 RTL status
 ----------
 
@@ -1069,3 +1074,8 @@ Release 1.1 changed the partition for power (commits 068e974 and 0451484) and ad
 mutants (commits d3c8d11 and d9ec726), and is frozen again at commit 3212072, the commit of its closing run. From there
 on a change under ``rtl/`` needs the whole sign-off at both levels again, and the bench's coverage is part of the
 landing checks (``make test``).
+
+Release 1.2 added the revision wrapper and its use in the register read (commit c9de2a0), and its base's RTL is frozen
+at commit a46e2ee, the commit of the base's record run. Its bench, model and register-file model are release 1.1's.
+The metal revision changes RTL, bench and model only through the patches in eco/, which ``make eco-src`` applies to a
+copy, and the revision's own function checks run in the landing checks beside the base's.
