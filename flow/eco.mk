@@ -160,3 +160,13 @@ eco-liberty: $(ECO_PART_VIEW_FILES) $(PART_VIEW_FILES)
 	    --slew 20 --load 1 --threshold 1 > $(ECO)/liberty_$$corner.txt || exit 1; \
 	  echo "$$corner: $$(head -2 $(ECO)/liberty_$$corner.txt | tr '\n' ' ')"; \
 	done
+
+# SPARE MAP
+# The partition's spare cells after the revision, used in red and free in blue,
+# for its run record.
+.PHONY: eco-spare-map
+
+eco-spare-map: $(ECO_PART)/final/final.def scripts/spare_map.py
+	@mkdir -p runs/img
+	python3 scripts/spare_map.py --def $(ECO_PART)/final/final.def --out $(ECO)/fmu_part_spares.svg
+	convert $(ECO)/fmu_part_spares.svg runs/img/fmu_part_spares.png
