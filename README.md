@@ -10,22 +10,70 @@ register port.
 
 ![Top layout by unit: the intake (blue) and crossbar (green) in the strip along the south edge, the output collection (red) at its ends and up the channels, the register port (purple) at the west end, and the eight partitions above](runs/img/fmu_units.png)
 
-**Release 1.1** is the block's first power recovery after release 1.0 (commit `b198ceb`, layouts of `3cca1a5`, which
-stays buildable from its commit). Full-load power of the standard cells and the clock tree is 116.1 mW, 15.5% below
-1.0's 137.4 mW, with every 1.0 target held. Both levels were rebuilt and signed off in one `make signoff
-SIGNOFF_ARGS=--record` call on a fresh clone of commit `3212072` with an empty build folder (runs
-`2026-12-25-release-1.1-part` and `-top`, SIGNOFF PASS at both levels), and every one of the project's own checks
-passed in the same call. The release runs (`signoff run --release`) passed on the same build, and `make handoff`
-built the hand-off from it. The run record is runs/2026-12-25-release-1.1.rst; runs made later on the same build (a
-second DRC draw and longer proofs of the open mutants) are in runs/2026-12-26-review-runs.rst. What is thin or open is
-listed under Status.
+**Release 1.2** makes the block ready for functional changes in metal alone, so that only the metal masks are made
+again. Its base adds spare cells at both levels, a revision field of tie-cell pairs in the ID register and a synthesis
+margin on the partition's output registers. Its first metal revision, kept as an ECO in eco/, rounds the resolve to
+nearest and reads ID 0x464D5502 (FMU interface, ID register and Resolve). **Release 1.2 is not signed off yet.** The
+base's record run, `make signoff-base SIGNOFF_ARGS=--record` on a fresh clone of commit `a46e2ee` placed where the
+lock compares, gave SIGNOFF PASS at both levels, and its GDS SHA-256 is the base record (signoff/base_gds.sha256). On
+the same build the ECO stages made the revision, which gave SIGNOFF PASS at both levels too, with the frozen check
+holding its ports, cell places, base layers, clock tree, pins and outline to the base. Of the project's own checks,
+the timing model check fails on both revisions and full-load power is 0.3 to 0.4 mW over release 1.1's aim; both stand
+in signoff/pending. The one-call closing run of both revisions, the release runs and the hand-off of each revision are
+still to be made. Release 1.1 (closing run at `3212072`, landed at `25f9a15`) and release 1.0 (`b198ceb`) stay
+buildable from their commits, and their figures stay in their run records.
 
 ## Targets and results
 
-All figures come from the closing run `2026-12-25-release-1.1` at commit `3212072`: the sign-off command's whole runs
-at both levels, recorded in runs/signoff.csv and runs/runs.csv, and the project's own checks on the same layouts.
-Timing is extracted, at SS 0.63 V 100 C and FF, with 5% derates and 27 ps setup uncertainty. Paths and power through
-the register files rest on their typical-only view and are estimates.
+### Release 1.2: the base and its first metal revision
+
+The base's figures come from its record run `2026-12-26-release-1.2-base`: `make signoff-base SIGNOFF_ARGS=--record`
+on a fresh clone of commit `a46e2ee`, on 4 threads, whose own checks ran at `c49ae62` (the same design, with the
+checks able to take a second layout). The revision's come from its sign-off runs `2026-12-26-release-1.2-revision` on
+the same build, after the ECO stages made it from the base's final databases, and from `make checks-eco`. Timing is
+extracted, at SS 0.63 V 100 C and FF, with 5% derates and 27 ps setup uncertainty. Paths and power through the
+register files rest on their typical-only view and are estimates.
+
+| target | specification | base, partition | base, top | revision, partition | revision, top | source |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) | PASS (29 checks) | PASS (31 checks) | whole sign-off |
+| sustained merge rate; tile resolve | at least 8 sample sets a cycle; at most 128 cycles | | 8.00; 128 | | 8.00; 128 | bench `workload`, goals |
+| setup at 1.1 GHz, slow corner | slack >= 0 | +29.9 ps | +20.4 ps; flat +24.2 ps | +29.6 ps | +20.4 ps; flat +23.6 ps | whole sign-off; `make check-flat-timing` |
+| hold, worst corner | slack >= 0; flat at least +4 ps | +7.4 ps | +10.1 ps; flat +7.4 ps | +7.4 ps | +10.1 ps; flat +7.4 ps | whole sign-off; `make check-flat-timing` |
+| skew | flat within 100 ps, shares of 50 ps | 10.5 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 52.5 ps | 10.1 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 51.8 ps | `make check-skew` |
+| static IR drop at full load | partition 0.5%, top 1.9%, both 3% at 1.25 times | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.71% VSS; both 2.57% and 2.59% | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.71% VSS; both 2.57% and 2.59% | whole sign-off |
+| standard-cell and clock-tree power, full load | at most 116.8 mW (release 1.1's aim) | | block 117.1 mW (96.7 cells, 20.4 clock tree), over by 0.3 mW | | block 117.2 mW, over by 0.4 mW | `make power-report` |
+| idle and quarter-load power, standard cells | at most 15% and 40% of full load | | 1.7% (2.02 mW), 32.8% (38.4 mW) | | 1.7% (2.02 mW), 32.8% (38.5 mW) | `make check-power` |
+| SLVT share | at most 35% of cells | 5.6% | 10.7% (block 6.4%) | 5.6% | 10.7% (block 6.4%) | `make check-slvt` |
+| die area | at most 10,263 and 126,646 um2 | 10,262 um2 | 126,645 um2 | same outline | same outline | goals; frozen |
+| partition utilization | 54% | 54.6% placed (window 52 to 55%), 56.4% final | | unchanged | | placement report; sign-off |
+| spare cells and their area | about 2% of logic cells | 375 in 25 groups (1.95%), 43.7 um2 | 330 in 22 groups (2.0%), 38.5 um2 | 120 used | none used | taps stage; ECO stage |
+| scan chains, and BIST and scan shift on the final netlist | at most 500 flops; pass | 8 chains of 418 to 419 flops; scan shift passes | 78 chains of 80 to 469 in the block; scan shift, and BIST with each partition stuck in turn, pass on the final netlist | 8 chains of 418 to 419 flops; scan shift passes | 78 chains; scan shift and BIST with each partition stuck in turn pass on the final netlist | `make check-scan`, `make check-bist-netlist` |
+| no macro port enabled in a cycle without an access | none | | none in 21 checks of all 128 ports (64 register files, read and write enables) over 63,164 core cycles of the 12 runs | | none in 21 checks of all 128 ports over 63,599 core cycles of the 12 runs | bench's macro access check |
+| DRC and LVS | clean | pass | pass | pass | pass | whole sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 18 of 20 | 26 of 30, 17 of 20 | 27 of 30, 18 of 20 | whole sign-off |
+| line and branch coverage | at least 90% | 100%, 100% | 99.7%, 99.2% | 100%, 100% | 99.7%, 99.2% | whole sign-off |
+| timing model against flat timing | within 2% or 3 ps | | 5,272 of 5,322 figures within tolerance at the slow corner, 5,276 at the fast: fails (pending) | | 5,272 of 5,322 at the slow corner, 5,276 at the fast: fails, as on the base (pending) | `make check-model` |
+| size | about 215,000 cells in the block | 22,972 | 31,849 (block 215,625) | same cells | same cells | whole sign-off, placed cells |
+
+What the revision changed:
+
+| item | partition | top |
+|---|---|---|
+| function | each resolved channel rounds to nearest, floor((S + 4) / 8) | ID reads 0x464D5502 |
+| spare cells used, of those placed | 120 of 375: XOR2x2 32 of 50, NOR2x2 18 of 25, NAND2x2 15 of 25, NOR2x1 14 of 25, NAND2x1 13 of 25, XNOR2x2 12 of 50, INVx2 10 of 25, AOI21x1 4 of 25, INVx1 2 of 50 | none; 2 of 8 revision bits moved to the other tie cell of their pair |
+| distance of the used spares from the logic they join | 3.7 to 84.2 um, 33.9 um on average, 71 of 120 over 30 um (each listed in the run record) | the pairs abut |
+| cells added, removed, resized, moved (frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets routed again (stage, and frozen check) | 196, 204 | 2, 2 |
+| masks made again (GDS layers that differ) | M2 to M6 and V1 to V5 (GDS 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0); M1 and every base layer equal | the same ten layers, M1 and M7 to M9 and their vias equal |
+| changed paths, slow-corner setup against the plan's budget | +29.1 ps at `color[31]`, all 32 met; the budget read +31 ps on the trial | none timed (tie nets) |
+| changed paths, fast-corner hold and worst slew | hold +80.0 ps or more; worst slew on the worst path 136 ps, every pin within the 320 ps limit | |
+
+### Release 1.1
+
+All figures in this table come from the closing run `2026-12-25-release-1.1` at commit `3212072`: the sign-off
+command's whole runs at both levels, recorded in runs/signoff.csv and runs/runs.csv, and the project's own checks on
+the same layouts. Timing and register-file figures are taken as above.
 
 | target | specification | partition | top | source |
 |---|---|---|---|---|
@@ -104,58 +152,84 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs three lanes side by side: the sign-off command's lock, design, bench, coverage and mutant checks of each level
-(two lanes), and synthesis and the layout flow through placement of both levels (the top on the routed partition's
-views) with the equivalence proof of the placed partition, the early sign-off of both levels and the floorplan check.
-It ends with a line that counts the steps passed and failed, and took about 8 minutes (477 s, at commit `01906b0`) on
-this machine. .ci/run runs it on a clean checkout and first stops, naming the disk, when less than 10 GB is free.
+and of each level's metal revision (two lanes), and synthesis and the layout flow through placement of both levels (the
+top on the routed partition's views) with the equivalence proof of the placed partition, the early sign-off of both
+levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about
+20 minutes (1,209 s at commit `3ef45f2`, with sign-off runs beside it) on this machine. .ci/run runs it on a clean checkout and first stops, naming the disk, when less than
+10 GB is free.
 
-- `make signoff` rebuilds both levels from the sources to GDS, ECO stage included, runs `signoff` on the partition and
-  then the top, and runs the project's own checks: flat timing and skew, SLVT share, four-state reset runs on the RTL
-  and the final netlists, scan shift through every chain, power ratios, BIST on the whole final netlist, the power
-  report and its breakdown, the register files' path slack, the timing model against flat timing, the equivalence
-  proofs of surviving mutants and the bench's assertions against the others. `SIGNOFF_ARGS=--record` writes the
-  figures to runs/signoff.csv. The closing call took 2.0 hours (7,240 s) on 4 threads.
+- `make signoff` rebuilds both levels of the base from the sources to GDS and stops unless their GDS equals the base
+  record (signoff/base_gds.sha256). It then runs `signoff` on the partition and the top and the project's own checks
+  (flat timing and skew, SLVT share, four-state reset runs on the RTL and the final netlists, scan shift through every
+  chain, power ratios, BIST on the whole final netlist, the power report and its breakdown, the register files' path
+  slack, the timing model against flat timing, the equivalence proofs of surviving mutants and the bench's assertions
+  against the others). Last it makes the metal revision from the base's final databases and runs the same on it, with
+  the layer-by-layer XOR of its GDS against the base's. `SIGNOFF_ARGS=--record` writes the figures to
+  runs/signoff.csv. `make signoff-base` runs the base's steps alone, and `make base-record` writes the base record.
+- `make eco-src` applies the patches in eco/ to a copy of the RTL, bench and model; `make eco-part` and `make eco-top`
+  are the metal ECO stages; `make checks-eco`, `make mutant-tests-eco`, `make eco-masks` and `make eco-liberty` check
+  and compare the revision.
 - `make handoff` collects the hand-off of the top (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC,
   pin file and a manifest) into build/handoff. doc/integration.rst describes it.
 - `make cell-breakdown` sorts each level's final cells by the flow step that added them.
 
 build/ is a scratch folder, and everything in it is rebuilt from the committed files. The project needs the `signoff`
 command (version 1.6d), which is the project's sign-off, together with the ASAP7 platform of OpenROAD-flow-scripts,
-OpenROAD and its timer, Verilator, KLayout, ImageMagick and Python 3. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each one runs are listed in [tools/README.rst](tools/README.rst).
+OpenROAD and its timer, Verilator, KLayout and its Python module, ImageMagick and Python 3. The synthesis, layout,
+simulation and equivalence tools, their versions and the step each one runs are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
 - doc/interface.rst: the FMU interface, what is seen at the ports and registers.
 - doc/plan.rst: the FMU plan, with the pipeline, floorplan, clocking, power grid, the derived sizes and margins, the
   surviving mutants and the RTL status.
-- doc/design_review.rst: the review findings, those of release 1.1 included, and the tests or runs that cover them.
+- doc/design_review.rst: the review findings, those of releases 1.1 and 1.2 included, and the tests or runs that cover
+  them.
 - doc/integration.rst: notes for chip integration and the hand-off.
+- eco/: the metal revision's RTL and bench patches and its change lists.
 - runs/: the table of runs and a record of each run that decided something.
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at both levels (frozen again at commit `3212072`), the locked
-testbench with its twelve runs, the constraints of both modes, synthesis, the layout of both levels to GDS with scan
-chains, clock trees and an ECO stage at the top, the hand-off views; the whole sign-off of both levels in one call; the
-project's own checks; the power aim of release 1.1. The pending list (signoff/pending) is empty.
+Closed for release 1.1 (signed off at `3212072`): the specification, the reference model, the RTL and testbench of both
+levels, the constraints of both modes, the layout of both levels to GDS, the whole sign-off of both levels in one call,
+the project's own checks, the hand-off.
+
+Closed for release 1.2 so far:
+
+- The base: spare cells at both levels (375 and 330, about 2% of the logic cells), the revision field of tie-cell pairs,
+  the synthesis margin on the partition's output registers, flat hold of +7.4 ps at the fast corner. Its record run
+  gave SIGNOFF PASS at both levels from a clone where the lock compares, and its GDS is recorded.
+- The metal revision (rounded resolve, ID 0x464D5502): the RTL and bench patches in eco/, the directed rounding
+  cases, the metal ECO stages at both levels, the sign-off configurations with the frozen table, and its sign-off on the base's record build (SIGNOFF PASS at both levels, no base cell added, removed, moved or resized), with every own check but the timing model check passing on it.
+- A trial metal change on the base that does not ship (runs/2026-12-26-eco-trial.rst): frozen, equiv, rtl and slack
+  passed at both levels, and the two base faults that it showed were mended.
+- The design review of the metal-revision plan (doc/design_review.rst, Release 1.2).
 
 Open, or thin:
 
-- Hold is thin in flat timing: +1.3 ps at the fast corner (the partition alone +3.1 ps), after the partition's spare
-  slack went back to power. The top's skew is 48.1 ps against its 50 ps share.
+- Release 1.2 is not signed off: the one-call closing run of the base and the revision (`make signoff
+  SIGNOFF_ARGS=--record` on a fresh clone), the `--release` runs of all four configurations and `make handoff` for
+  each revision are still to be made.
+- The timing model check fails on the base (pending): 50 of 5,322 figures, all setup and hold of `in_data` and
+  `out_ready`, miss flat timing by up to 5.6 ps. Those ports' hold cells came with the flat hold repair, the likely
+  cause, not yet shown.
+- Full-load power of standard cells and clock tree is 117.07 mW against release 1.1's aim of 116.8 mW (pending). The
+  flat hold repair took 0.38 mW of it. The trade is in runs/2026-12-26-release-1.2-base.rst, and the aim stays.
+- The top's skew is 49.2 ps against its 50 ps share at the slow corner. Trials that upsized the late crossbar
+  branches made it worse (runs/2026-12-26-eco-stage.rst).
 - Five of the twelve surviving mutants are not answered: fmu_part 25 and 28 and fmu 9, 13 and 91 stay undecided in
-  600 s proofs on the whole partition or top, and again in runs of up to an hour each (run record
-  runs/2026-12-26-review-runs.rst). Three are caught by the RTL's assertions in `make mutant-tests` and four
-  are proved equivalent. The FMU plan, Surviving mutants, lists each one. The sign-off's own count still holds them as
-  survivors, since it simulates mutants without assertions.
-- The partition's VSS drop is 0.46% against its 0.5% share, at the north edge.
-- The top's IR margin is set by the front row's outer partitions, whose grid was not thickened, since the back row's
-  buses and the channels' clock cross them on M7.
+  proofs of up to an hour each (runs/2026-12-26-review-runs.rst). Three are caught by the RTL's assertions in `make
+  mutant-tests` (and on the revision in `make mutant-tests-eco`) and four are proved equivalent. The FMU plan,
+  Surviving mutants, lists each one. The sign-off's own count still holds them as survivors, since it simulates
+  mutants without assertions.
+- After the rounding, few XOR spares are left near the resolve (design review M4), so a second change there would
+  take spares 30 um and more away.
+- The revision's partition timing view reads a minimum period of 909.0 ps against the base's 884.8 ps, which its
+  worst internal slack (+24.2 ps) does not explain.
 - The bench's `bist_stuck` run expects the stuck bits in `g_part[3]`; the netlist BIST check takes the expectation from
   the stuck pattern itself for the other partitions.
 - Paths and power through the register files rest on their typical-only view, so those figures are estimates. One RC
   extraction serves every corner, since the platform has one set of rules.
-- The sign-off's DRC runs on sampled windows. A second draw on the release 1.1 layouts passed at both levels; by
-  window position the two draws cover about 56 of the partition's 108 windows and about 365 of the top's 1,326
-  (runs/2026-12-26-review-runs.rst). The others were not checked.
+- The sign-off's DRC runs on sampled windows; the other windows were not checked (runs/2026-12-26-review-runs.rst).
