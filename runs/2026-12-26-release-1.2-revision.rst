@@ -107,7 +107,9 @@ the base's scan chains, and ``make mutant-tests-eco`` and ``make eco-masks`` ran
 - Power ratios: idle 1.7% (2.02 mW) and quarter load 32.8% (38.5 mW) of full load (117.17 mW): pass.
 - The revision's mutant tests: 3 of 3 caught, the revision's RTL passes its twelve runs.
 - The masks: 10 layers differ at each level, all of them metal or via: pass.
-- Power report: full load of standard cells and clock tree 117.17 mW (96.78 and 20.39 mW) at the typical corner, compared with the revision's own sign-off runs; 0.37 mW over release 1.1's aim, as on the base. The power breakdown counts the 120 used spares in a unit of their own: pass.
+- Power report: full load of standard cells and clock tree 117.17 mW (96.78 and 20.39 mW) at the typical corner,
+  compared with the revision's own sign-off runs; 0.37 mW over release 1.1's aim, as on the base. The power breakdown
+  counts the 120 used spares in a unit of their own: pass.
 - Timing model against flat timing: 5,272 of 5,322 figures within tolerance at the slow corner, 5,276 at the fast, the
   same misses as the base's (in_data and out_ready): fails, and stands in signoff/pending.
 
