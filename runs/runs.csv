@@ -39,3 +39,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-26-release-1.2-base-part,2026-12-26,a46e2ee,fmu_part,whole sign-off,29.9,0,7.4,0,0,3242,22972,2026-12-26-release-1.2-base.rst
 2026-12-26-release-1.2-base-top,2026-12-26,a46e2ee,fmu,whole sign-off,20.4,0,10.1,0,0,4787,31849,2026-12-26-release-1.2-base.rst
 2026-12-26-release-1.2-revision-part,2026-12-26,c49ae62,fmu_part,metal revision whole sign-off,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2-revision.rst
+2026-12-26-release-1.2-revision-top,2026-12-26,c49ae62,fmu,metal revision whole sign-off,20.4,0,10.1,0,0,4787,31849,2026-12-26-release-1.2-revision.rst
