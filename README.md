@@ -110,9 +110,9 @@ corner. The window is the bench's, about 400 core cycles, and each partition cop
 power-breakdown` splits the full-load figure by unit and by class.
 
 In release 1.2 the base reads 117.07 mW of standard cells and clock tree at full load (96.71 and 20.36 mW) and the
-revision 117.17 mW, against release 1.1's 116.13 mW and its aim of 116.8 mW. The intake's hold cells, which took flat
-hold from +1.3 to +7.4 ps, added 0.38 mW, the crossbar's repair buffers 0.68 mW, and the spare cells leak 0.04 mW
-(runs/2026-12-26-release-1.2-base.rst). The tables below are release 1.1's.
+revision 117.17 mW, against release 1.1's 116.13 mW and its aim of 116.8 mW. By unit, the intake's hold cells, which
+took flat hold from +1.3 to +7.4 ps, added 0.38 mW and the crossbar's repair buffers 0.68 mW, while others fell a
+little; the spare cells leak 0.04 mW (runs/2026-12-26-release-1.2-base.rst). The tables below are release 1.1's.
 
 | load | standard cells | clock tree | register files (estimate) | block |
 |---|---|---|---|---|
