@@ -157,11 +157,11 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs three lanes side by side: the sign-off command's lock, design, bench, coverage and mutant checks of each level
-and of each level's metal revision (two lanes), and synthesis and the layout flow through placement of both levels (the
-top on the routed partition's views) with the equivalence proof of the placed partition, the early sign-off of both
-levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about
-20 minutes (1,209 s at commit `3ef45f2`, with sign-off runs beside it) on this machine. .ci/run runs it on a clean checkout and first stops, naming the disk, when less than
-10 GB is free.
+and of each level's metal revision (two lanes), and synthesis and the layout flow through placement of both levels
+(the top on the routed partition's views) with the equivalence proof of the placed partition, the early sign-off of
+both levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about 16
+minutes (983 s at commit `b131fbb`) on this machine. .ci/run runs it on a clean checkout and first stops, naming the
+disk, when less than 10 GB is free.
 
 - `make signoff` rebuilds both levels of the base from the sources to GDS and stops unless their GDS equals the base
   record (signoff/base_gds.sha256). It then runs `signoff` on the partition and the top and the project's own checks
