@@ -12,3 +12,13 @@ proc hook_after_link {} {
 proc hook_args_repair_hold {} {
   return -hold_missed_only
 }
+
+# The router's timer counts the inputs of a gate that carry one signal as
+# switching together, and the sign-off's timer takes them one by one. In the
+# top's timing model of release 1.2 that put 5.4 ps on an AO32x1 whose inputs
+# share the intake's pending OR tree, and the model missed flat timing by up
+# to 6.1 ps on 50 figures of in_data. Written one by one, every figure was
+# within 2.9 ps at all three corners.
+proc hook_before_timing_model {} {
+  set_joint_inputs 0
+}
