@@ -30,6 +30,10 @@ read_constraints $constraints
 
 set out $stage_dir/views
 file mkdir $out
+# The model is read by a timer that takes each input of a gate on its own, as
+# the sign-off's timer does. A hook gives the settings that make this session
+# time gates so, where the tools need any.
+run_hook before_timing_model
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 with_output_to_variable text {
