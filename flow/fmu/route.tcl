@@ -125,6 +125,9 @@ extract_routed $out/detailed.def $out/routed.spef [concat $corners [lmap corner 
 read_constraints $constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+# Slack past what the wires to come need goes back to power, before hold
+# repair, so that hold is repaired on the cells that stay.
+repair_timing -recover_power 100 -setup_margin 15
 # Hold is repaired 10 ps past zero. Flat timing counts the port budgets from the
 # mean clock arrival over every register of the block, partitions included, and
 # read an out_ready path 5.4 ps worse than the top does with the views.
