@@ -110,39 +110,82 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # and the target fails if any of them failed. SIGNOFF_ARGS passes --release or --record to every
 # run of the command. signoff-base runs the base's steps alone, without the record, for the run
 # that makes the record (make base-record).
+#
+# make signoff builds every layout, view and netlist first, in one make call. It then runs two
+# lanes side by side, each a list of steps one after another: the four runs of the sign-off
+# command at SIGNOFF_THREADS cores, and the own checks that read no sign-off run at THREADS.
+# The power reports compare against the sign-off's runs, so they come last, once both lanes
+# have ended. Each lane writes its log under $(BUILD)/lanes and prints it at the end.
 SIGNOFF_ARGS       ?=
+SIGNOFF_THREADS    ?= 10
 SIGNOFF_BASE_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist \
   power-report power-breakdown regfile-slack check-model mutant-proofs mutant-tests
 SIGNOFF_ECO_STEPS  ?= signoff-part-eco signoff-top-eco checks-eco mutant-tests-eco eco-masks
 SIGNOFF_STEPS      ?= $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
 
+SIGNOFF_INPUTS     = gds-part views-part gds-top views-top eco-src synth-part-eco synth-top-eco \
+  gds-part-eco views-part-eco gds-top-eco views-top-eco
+SIGNOFF_LANE_RUNS  = signoff-part signoff-top signoff-part-eco signoff-top-eco
+SIGNOFF_LANE_OWN   = check-own check-scan check-power check-bist-netlist check-xprop-netlist regfile-slack check-model \
+  mutant-proofs mutant-tests checks-eco-early mutant-tests-eco eco-masks
+SIGNOFF_LAST       = power-report power-breakdown checks-eco-power
+SIGNOFF_LANES      = $(BUILD)/lanes
+
 .PHONY: signoff signoff-base signoff-steps signoff-part signoff-top signoff-part-eco signoff-top-eco base-record
+.PHONY: signoff-inputs signoff-lanes checks-eco-early checks-eco-power
 
 signoff-part: gds-part views-part
-	signoff run signoff/fmu_part.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/fmu_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: gds-top views-top
-	signoff run signoff/fmu.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/fmu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-part-eco: gds-part-eco views-part-eco synth-part-eco
-	signoff run signoff/fmu_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/fmu_part_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top-eco: gds-top-eco views-top-eco synth-top-eco
-	signoff run signoff/fmu_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/fmu_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# The revision's own checks in two parts: those that read no sign-off run, and its power report.
+checks-eco-early:
+	@$(MAKE) --no-print-directory checks-eco ECO_CHECK_STEPS="$(filter-out power-report-eco power-breakdown,$(ECO_CHECK_STEPS))"
+
+checks-eco-power:
+	@$(MAKE) --no-print-directory checks-eco ECO_CHECK_STEPS="power-report-eco power-breakdown"
 
 signoff-steps:
 	@failed=0; \
 	for step in $(STEPS); do \
+	  begin=$$(date +%s); \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed in $$(( $$(date +%s) - begin )) s"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - begin )) s"; fi; \
 	done; \
-	echo "sign-off steps failed: $$failed"; \
+	echo "sign-off steps failed: $$failed of $(words $(STEPS))"; \
 	test $$failed -eq 0
+
+signoff-inputs:
+	@$(MAKE) --no-print-directory $(SIGNOFF_INPUTS)
 
 signoff:
 	@echo "=== check-base-gds"
 	@$(MAKE) --no-print-directory check-base-gds || { echo "=== check-base-gds FAILED: the run stops here"; exit 1; }
-	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"
+	@echo "=== signoff-inputs"
+	@$(MAKE) --no-print-directory signoff-inputs || { echo "=== signoff-inputs FAILED: the run stops here"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-lanes
+
+signoff-lanes:
+	@mkdir -p $(SIGNOFF_LANES)
+	@echo "=== lanes: $(SIGNOFF_LANE_RUNS) | $(SIGNOFF_LANE_OWN)"
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LANE_RUNS)" > $(SIGNOFF_LANES)/runs.log 2>&1 & runs=$$!; \
+	$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LANE_OWN)" > $(SIGNOFF_LANES)/own.log 2>&1 & own=$$!; \
+	wait $$runs; runs_status=$$?; wait $$own; own_status=$$?; \
+	cat $(SIGNOFF_LANES)/runs.log $(SIGNOFF_LANES)/own.log; \
+	$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LAST)"; last_status=$$?; \
+	echo "lanes: sign-off runs $$([ $$runs_status -eq 0 ] && echo passed || echo FAILED)," \
+	  "own checks $$([ $$own_status -eq 0 ] && echo passed || echo FAILED)," \
+	  "power reports $$([ $$last_status -eq 0 ] && echo passed || echo FAILED)"; \
+	test $$runs_status -eq 0 && test $$own_status -eq 0 && test $$last_status -eq 0
 
 signoff-base:
 	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_BASE_STEPS)"

@@ -3,17 +3,33 @@
 # HAND-OFF
 # The hand-off is collected from the final layouts and views. On a clean checkout they are built
 # first; after make signoff their content stamps are current and nothing is built again.
-HANDOFF_DIR   ?= $(BUILD)/handoff
-HANDOFF_WORK  ?= $(CHECKS)/handoff
+#
+# make handoff collects the base; make handoff-eco collects the metal revision from its own build
+# folder into $(BUILD)/handoff-eco, in a make call of its own with the revision's folders.
+.PHONY: handoff-eco
+HANDOFF_REVISION ?= base
+ifeq ($(HANDOFF_REVISION),eco)
+HANDOFF_TOP     = $(ECO_TOP)
+HANDOFF_PART    = $(ECO_PART)
+HANDOFF_LAYOUTS = gds-part-eco views-part-eco gds-top-eco views-top-eco
+HANDOFF_DIR    ?= $(BUILD)/handoff-eco
+HANDOFF_WORK   ?= $(CHECKS)/handoff-eco
+else
+HANDOFF_TOP     = $(TOP)
+HANDOFF_PART    = $(PART)
+HANDOFF_LAYOUTS = gds-part views-part gds-top views-top
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_WORK   ?= $(CHECKS)/handoff
+endif
 HANDOFF_MODES  = func shift
 PIN_FILE       = doc/fmu_pins.csv
 
-HANDOFF_INPUTS = $(TOP)/final/fmu.gds $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/fmu.spef \
-  $(TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/fmu_$(corner).lib) \
-  $(PART)/final/fmu_part.gds $(PART)/final/final.v $(PART)/final/fmu_part.spef \
-  $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
+HANDOFF_INPUTS = $(HANDOFF_TOP)/final/fmu.gds $(HANDOFF_TOP)/final/final.def $(HANDOFF_TOP)/final/final.v $(HANDOFF_TOP)/final/fmu.spef \
+  $(HANDOFF_TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/views/fmu_$(corner).lib) \
+  $(HANDOFF_PART)/final/fmu_part.gds $(HANDOFF_PART)/final/final.v $(HANDOFF_PART)/final/fmu_part.spef \
+  $(HANDOFF_PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/views/fmu_part_$(corner).lib)
 
-handoff-folder: gds-part views-part gds-top views-top
+handoff-folder: $(HANDOFF_LAYOUTS)
 	@for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: $$file is missing, so the layouts or views are not built"; exit 1; }; \
 	done
@@ -23,18 +39,18 @@ handoff-folder: gds-part views-part gds-top views-top
 # MERGED GDS
 # The top's GDS must hold each partition as the partition's own GDS has it, where the DEF
 # places it. A top whose partitions are placed but empty must be rejected.
-HANDOFF_GDS_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds --top fmu --part fmu_part --def $(TOP)/final/final.def \
-  --part-gds $(PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)'
+HANDOFF_GDS_CHECK = $(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds --top fmu --part fmu_part --def $(HANDOFF_TOP)/final/final.def \
+  --part-gds $(HANDOFF_PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)'
 
 handoff-gds: handoff-folder
-	@$(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds-case --top fmu --part fmu_part --def $(TOP)/final/final.def \
+	@$(KLAYOUT_PYTHON) scripts/handoff_manifest.py gds-case --top fmu --part fmu_part --def $(HANDOFF_TOP)/final/final.def \
 	  --out $(HANDOFF_WORK)/empty_partitions.gds
 	@if $(HANDOFF_GDS_CHECK) --gds $(HANDOFF_WORK)/empty_partitions.gds > $(HANDOFF_WORK)/gds_case.log 2>&1; then \
 	  echo "the GDS check passed a top with empty partitions"; exit 1; \
 	else echo "the GDS check rejects a top with empty partitions"; fi
-	@$(HANDOFF_GDS_CHECK) --gds $(TOP)/final/fmu.gds
-	cp $(TOP)/final/fmu.gds $(HANDOFF_DIR)/fmu.gds
-	cp $(PART)/final/fmu_part.gds $(HANDOFF_DIR)/fmu_part/fmu_part.gds
+	@$(HANDOFF_GDS_CHECK) --gds $(HANDOFF_TOP)/final/fmu.gds
+	cp $(HANDOFF_TOP)/final/fmu.gds $(HANDOFF_DIR)/fmu.gds
+	cp $(HANDOFF_PART)/final/fmu_part.gds $(HANDOFF_DIR)/fmu_part/fmu_part.gds
 
 # VIEWS, NETLISTS AND PARASITICS
 # The platform has one set of RC rules, so each level has one extraction for every corner. Should
@@ -43,19 +59,19 @@ RC_RULES = $(wildcard $(PLATFORM)/*.rules)
 
 handoff-views: handoff-folder
 	@test $(words $(RC_RULES)) -eq 1 || { echo "handoff: the platform has $(words $(RC_RULES)) sets of RC rules"; exit 1; }
-	cp $(TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/fmu_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TOP)/final/final.v $(HANDOFF_DIR)/fmu.v
-	cp $(PART)/final/final.v $(HANDOFF_DIR)/fmu_part.v
-	cp $(TOP)/final/fmu.spef $(HANDOFF_DIR)/fmu.spef
-	cp $(PART)/final/fmu_part.spef $(HANDOFF_DIR)/fmu_part.spef
-	cp $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib) \
+	cp $(HANDOFF_TOP)/views/fmu.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/views/fmu_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP)/final/final.v $(HANDOFF_DIR)/fmu.v
+	cp $(HANDOFF_PART)/final/final.v $(HANDOFF_DIR)/fmu_part.v
+	cp $(HANDOFF_TOP)/final/fmu.spef $(HANDOFF_DIR)/fmu.spef
+	cp $(HANDOFF_PART)/final/fmu_part.spef $(HANDOFF_DIR)/fmu_part.spef
+	cp $(HANDOFF_PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/views/fmu_part_$(corner).lib) \
 	  $(HANDOFF_DIR)/fmu_part/
 
 # CONSTRAINTS
 # Each mode's SDC is written back by the timer with every budget as a plain number, read again
 # in a session that refuses source, and timed against the original. The project's own func.sdc,
 # which sources the sign-off helper, must be refused there.
-HANDOFF_SDC_ENV = $(BACKEND_ENV) PART_VIEWS=$(PART)/views HANDOFF_NETLIST=$(TOP)/final/final.v HANDOFF_SPEF=$(TOP)/final/fmu.spef
+HANDOFF_SDC_ENV = $(BACKEND_ENV) PART_VIEWS=$(HANDOFF_PART)/views HANDOFF_NETLIST=$(HANDOFF_TOP)/final/final.v HANDOFF_SPEF=$(HANDOFF_TOP)/final/fmu.spef
 HANDOFF_SDC_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/fmu/handoff_sdc.tcl
 
 define handoff_sdc
@@ -88,7 +104,7 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
 define pin_file
 	@mkdir -p $(HANDOFF_WORK)
 	@tclsh flow/pins/south_pins.tcl rtl/fmu_pkg.sv $(HANDOFF_WORK)/south_pins.txt
-	@python3 scripts/pin_file.py --lef $(TOP)/views/fmu.lef --def $(TOP)/final/final.def --order $(HANDOFF_WORK)/south_pins.txt \
+	@python3 scripts/pin_file.py --lef $(HANDOFF_TOP)/views/fmu.lef --def $(HANDOFF_TOP)/final/final.def --order $(HANDOFF_WORK)/south_pins.txt \
 	  --package rtl/fmu_pkg.sv --out $(1)
 endef
 
@@ -127,10 +143,21 @@ HANDOFF_REMARKS = \
   --remark "Constraints: port delays count from the clock arrival at the register pin named by -reference_pin, in the netlist fmu.v." \
   --remark "Timing models: setup and hold arcs hold the block's derates (5%, and 10% on the register files' delays and setup), delay arcs do not and take the chip's derates."
 
+ifeq ($(HANDOFF_REVISION),eco)
+HANDOFF_REMARKS += \
+  --remark "Revision: the first metal revision of release 1.2, ID 0x464D5502, a change of the base in metal and via layers alone, whose changed masks the integration notes list."
+else
+HANDOFF_REMARKS += \
+  --remark "Revision: the base of release 1.2, ID 0x464D5501."
+endif
+
 handoff: handoff-gds handoff-views handoff-sdc handoff-pins
 	@python3 scripts/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --block fmu --out $(HANDOFF_DIR)/MANIFEST.csv \
 	  --expect $(HANDOFF_FILES) $(HANDOFF_NOTES) $(HANDOFF_REMARKS)
 	@echo "handoff: $(HANDOFF_DIR)"
+
+handoff-eco:
+	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco
 
 # TIMING MODEL AGAINST FLAT TIMING
 # One timer session for each corner, one after another, since each holds the flat design. The
