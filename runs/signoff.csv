@@ -3,36 +3,36 @@ fmu,bench_merge_sets_per_cycle,8
 fmu,bench_resolve_cycles,128
 fmu,bench_window_end_ns,387.7
 fmu,bench_window_start_ns,25
-fmu,cell_area_um2,4786.95
+fmu,cell_area_um2,4608.1
 fmu,core_area_um2,125019
 fmu,die_area_um2,126645
 fmu,excepted_endpoints,310
 fmu,exceptions,12
-fmu,hold_slack_ns,0.01005
+fmu,hold_slack_ns,0.009897
 fmu,max_delays_ns,0.9
 fmu,period_ns,0.909
-fmu,power_mw,531.576
-fmu,setup_slack_ns,0.020435
+fmu,power_mw,530.828
+fmu,setup_slack_ns,0.013788
 fmu,synth_cells,16483
 fmu,timed_endpoints,28516
-fmu,wire_length_um,732843
+fmu,wire_length_um,733334
 fmu_eco,bench_merge_sets_per_cycle,8
 fmu_eco,bench_resolve_cycles,128
 fmu_eco,bench_window_end_ns,387.7
 fmu_eco,bench_window_start_ns,25
-fmu_eco,cell_area_um2,4786.95
+fmu_eco,cell_area_um2,4608.1
 fmu_eco,core_area_um2,125019
 fmu_eco,die_area_um2,126645
 fmu_eco,excepted_endpoints,310
 fmu_eco,exceptions,12
-fmu_eco,hold_slack_ns,0.01005
+fmu_eco,hold_slack_ns,0.009897
 fmu_eco,max_delays_ns,0.9
 fmu_eco,period_ns,0.909
-fmu_eco,power_mw,531.884
-fmu_eco,setup_slack_ns,0.020435
+fmu_eco,power_mw,531.136
+fmu_eco,setup_slack_ns,0.013788
 fmu_eco,synth_cells,16462
 fmu_eco,timed_endpoints,28516
-fmu_eco,wire_length_um,732843
+fmu_eco,wire_length_um,733334
 fmu_part,bench_merge_sets_per_cycle,8
 fmu_part,bench_resolve_cycles,128
 fmu_part,bench_window_end_ns,387.7
