@@ -91,5 +91,9 @@ The timing model's misses are the in_data and out_ready ports' setup and hold fi
 fast corner: model -140.8 ps, flat -146.4 ps), the ports that the same repair gave hold cells. That repair is the
 likely cause, but it is not shown. Both misses stand in signoff/pending.
 
+Both were mended before the closing run (``2026-12-26-release-1.2``). The model's misses came from the layout tool's
+timer, which counted the inputs of an AO32 gate of the intake that carry one signal as switching together, not from
+the hold cells; and power recovery at the top took full load to 115.94 mW.
+
 Not checked here: the DRC windows that the sign-off did not draw, and the mutants that stay open (fmu_part 25 and 28,
 fmu 9, 13 and 91).
