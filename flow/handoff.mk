@@ -77,11 +77,11 @@ HANDOFF_SDC_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/fmu/
 define handoff_sdc
 handoff-sdc-$(1): handoff-folder
 	@echo "handoff: SDC of mode $(1)"
-	@$(HANDOFF_SDC_ENV) HANDOFF_STEP=write HANDOFF_SDC=constraints/fmu/$(1).sdc HANDOFF_WRITTEN=$(HANDOFF_DIR)/fmu_$(1).sdc \
-	  HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_write.log 2>&1 || \
+	@$$(HANDOFF_SDC_ENV) HANDOFF_STEP=write HANDOFF_SDC=constraints/fmu/$(1).sdc HANDOFF_WRITTEN=$(HANDOFF_DIR)/fmu_$(1).sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack $$(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_write.log 2>&1 || \
 	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_write.log | tail -20; exit 1; }
-	@$(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=$(HANDOFF_DIR)/fmu_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack \
-	  $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_read.log 2>&1 || \
+	@$$(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=$(HANDOFF_DIR)/fmu_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack \
+	  $$(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_read.log 2>&1 || \
 	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_read.log | tail -20; exit 1; }
 	@grep '^worst slack' $(HANDOFF_WORK)/sdc_$(1)_read.log
 endef
