@@ -235,8 +235,8 @@ from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1
        ``make signoff`` stops when a rebuilt base differs from the record. Parts of release 1.1 need a base respin for
        any change.
      - ``make check-base-gds`` (its case of wrong sums is rejected) and the base's record run
-     - the base's record run passed at both levels and its GDS is recorded; the one-call closing run of both
-       revisions is still to be made
+     - closed: the base's GDS is recorded, and the one-call closing run (``2026-12-26-release-1.2``) rebuilt it to the
+       same bytes and passed at all four configurations
    * - M2
      - The plan's budget table added to 1,080 ps against 1,035 to 1,045 ps required, while it claimed 0 to 40 ps left,
        and it gave 112 gates and hops of up to 30 um where the trial had 120 gates, 71 of them more than 30 um away.

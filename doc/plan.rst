@@ -746,21 +746,27 @@ Power targets
      - limit
      - release 1.0
      - release 1.1
+     - release 1.2, base and revision
    * - full load (``workload``)
      - 15% below release 1.0 (at most 116.8 mW)
      - 137.4 mW
      - 116.1 mW, -15.5%
+     - 115.9 and 116.0 mW
    * - idle, against full load
      - at most 15%
      - 1.99 mW, 1.4%
      - 1.98 mW, 1.7%
+     - 1.99 mW, 1.7%
    * - quarter load, against full load
      - at most 40%
      - 44.5 mW, 32.4%
      - 38.0 mW, 32.8%
+     - 38.0 mW, 32.7%
 
 These come from ``make check-power`` on the routed and extracted netlists of both levels in the closing runs
-(``2026-12-25-release`` and ``2026-12-25-release-1.1``). The window is the bench's, about 400 core cycles. The ratios are
+(``2026-12-25-release``, ``2026-12-25-release-1.1`` and ``2026-12-26-release-1.2``). Release 1.2's top gives its setup
+slack past 15 ps on the extracted route back to power before hold repair, which paid for the hold cells that took flat
+hold at the fast corner from +1.3 to +7.4 ps. The window is the bench's, about 400 core cycles. The ratios are
 measured from the bench runs ``idle``, ``quarter`` and ``workload`` on the final netlists at the typical corner, with
 the register files' power excluded, since their view gives 389 mW at full load where the plan first took 1.5 mW a
 macro (see IR budget). Their clock pins take the partition's branch clock, whose edges the bench counts, and their view
@@ -1076,6 +1082,7 @@ on a change under ``rtl/`` needs the whole sign-off at both levels again, and th
 landing checks (``make test``).
 
 Release 1.2 added the revision wrapper and its use in the register read (commit c9de2a0), and its base's RTL is frozen
-at commit a46e2ee, the commit of the base's record run. Its bench, model and register-file model are release 1.1's.
-The metal revision changes RTL, bench and model only through the patches in eco/, which ``make eco-src`` applies to a
-copy, and the revision's own function checks run in the landing checks beside the base's.
+at commit a46e2ee, the commit of the base's record run; its closing run was at fa0578d, whose changes after a46e2ee are
+in the layout flow, the checks and the documents alone. Its bench, model and register-file model are release 1.1's. The
+metal revision changes RTL, bench and model only through the patches in eco/, which ``make eco-src`` applies to a copy,
+and the revision's own function checks run in the landing checks beside the base's.

@@ -40,3 +40,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-26-release-1.2-base-top,2026-12-26,a46e2ee,fmu,whole sign-off,20.4,0,10.1,0,0,4787,31849,2026-12-26-release-1.2-base.rst
 2026-12-26-release-1.2-revision-part,2026-12-26,c49ae62,fmu_part,metal revision whole sign-off,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2-revision.rst
 2026-12-26-release-1.2-revision-top,2026-12-26,c49ae62,fmu,metal revision whole sign-off,20.4,0,10.1,0,0,4787,31849,2026-12-26-release-1.2-revision.rst
+2026-12-26-top-power-recovery,2026-12-26,9b8424e,fmu,route to final with power recovery on a scratch copy (flat timing and power report),15.1,,7.4,,,,,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-part,2026-12-26,fa0578d,fmu_part,whole sign-off,29.9,0,7.4,0,0,3242,22972,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-top,2026-12-26,fa0578d,fmu,whole sign-off,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-part-eco,2026-12-26,fa0578d,fmu_part,metal revision whole sign-off,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-top-eco,2026-12-26,fa0578d,fmu,metal revision whole sign-off,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-part-r,2026-12-26,03a4b52,fmu_part,release run,29.9,0,7.4,0,0,3242,22972,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-top-r,2026-12-26,03a4b52,fmu,release run,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-part-eco-r,2026-12-26,03a4b52,fmu_part,metal revision release run,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2.rst
+2026-12-26-release-1.2-top-eco-r,2026-12-26,03a4b52,fmu,metal revision release run,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst

@@ -11,40 +11,40 @@ register port.
 ![Top layout by unit: the intake (blue) and crossbar (green) in the strip along the south edge, the output collection (red) at its ends and up the channels, the register port (purple) at the west end, and the eight partitions above](runs/img/fmu_units.png)
 
 **Release 1.2** makes the block ready for functional changes in metal alone, so that only the metal masks are made
-again. Its base adds spare cells at both levels, a revision field of tie-cell pairs in the ID register and a synthesis
-margin on the partition's output registers. Its first metal revision, kept as an ECO in eco/, rounds the resolve to
-nearest and reads ID 0x464D5502 (FMU interface, ID register and Resolve). **Release 1.2 is not signed off yet.** The
-base's record run, `make signoff-base SIGNOFF_ARGS=--record` on a fresh clone of commit `a46e2ee` placed where the
-lock compares, gave SIGNOFF PASS at both levels, and its GDS SHA-256 is the base record (signoff/base_gds.sha256). On
-the same build the ECO stages made the revision, which gave SIGNOFF PASS at both levels too, with the frozen check
-holding its ports, cell places, base layers, clock tree, pins and outline to the base. Of the project's own checks,
-the timing model check fails on both revisions and full-load power is 0.3 to 0.4 mW over release 1.1's aim; both stand
-in signoff/pending. The one-call closing run of both revisions, the release runs and the hand-off of each revision are
-still to be made. Release 1.1 (closing run at `3212072`, landed at `25f9a15`) and release 1.0 (`b198ceb`) stay
-buildable from their commits, and their figures stay in their run records.
+again. Its base adds spare cells at both levels, a revision field of tie-cell pairs in the ID register, a synthesis
+margin on the partition's output registers and power recovery at the top. Its first metal revision, kept as an ECO in
+eco/, rounds the resolve to nearest and reads ID 0x464D5502 (FMU interface, ID register and Resolve).
+
+**Release 1.2 is signed off.** Its closing call, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit
+`fa0578d` placed where the lock compares, with an empty build folder (run `2026-12-26-release-1.2`), rebuilt the base
+from its sources, found its GDS equal to the base record (signoff/base_gds.sha256), made the metal revision from the
+base's final databases, and gave SIGNOFF PASS for `fmu_part`, `fmu`, `fmu_part_eco` and `fmu_eco`, with every one of the
+project's own checks passing on both revisions. The `--release` runs of all four on the same build passed with their
+figures matching the record, and `make handoff` and `make handoff-eco` collected each revision's hand-off. Release 1.1
+(closing run at `3212072`, landed at `25f9a15`) and release 1.0 (`b198ceb`) stay buildable from their commits, and their
+figures stay in their run records.
 
 ## Targets and results
 
 ### Release 1.2: the base and its first metal revision
 
-The base's figures come from its record run `2026-12-26-release-1.2-base`: `make signoff-base SIGNOFF_ARGS=--record`
-on a fresh clone of commit `a46e2ee`, on 4 threads, whose own checks ran at `c49ae62` (the same design, with the
-checks able to take a second layout). The revision's come from its sign-off runs `2026-12-26-release-1.2-revision` on
-the same build, after the ECO stages made it from the base's final databases, and from `make checks-eco`. Timing is
-extracted, at SS 0.63 V 100 C and FF, with 5% derates and 27 ps setup uncertainty. Paths and power through the
-register files rest on their typical-only view and are estimates.
+Every figure in this table comes from the closing run `2026-12-26-release-1.2` at commit `fa0578d`: the sign-off
+command's whole runs of the four configurations, on 10 cores, recorded in runs/signoff.csv and runs/runs.csv, and the
+project's own checks on the same build, on 4 threads. Timing is extracted, at SS 0.63 V 100 C and FF, with 5% derates
+and 27 ps setup uncertainty. Paths and power through the register files rest on their typical-only view and are
+estimates.
 
 | target | specification | base, partition | base, top | revision, partition | revision, top | source |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) | PASS (29 checks) | PASS (31 checks) | whole sign-off |
 | sustained merge rate; tile resolve | at least 8 sample sets a cycle; at most 128 cycles | | 8.00; 128 | | 8.00; 128 | bench `workload`, goals |
-| setup at 1.1 GHz, slow corner | slack >= 0 | +29.9 ps | +20.4 ps; flat +24.2 ps | +29.6 ps | +20.4 ps; flat +23.6 ps | whole sign-off; `make check-flat-timing` |
-| hold, worst corner | slack >= 0; flat at least +4 ps | +7.4 ps | +10.1 ps; flat +7.4 ps | +7.4 ps | +10.1 ps; flat +7.4 ps | whole sign-off; `make check-flat-timing` |
-| skew | flat within 100 ps, shares of 50 ps | 10.5 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 52.5 ps | 10.1 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 51.8 ps | `make check-skew` |
-| static IR drop at full load | partition 0.5%, top 1.9%, both 3% at 1.25 times | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.71% VSS; both 2.57% and 2.59% | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.71% VSS; both 2.57% and 2.59% | whole sign-off |
-| standard-cell and clock-tree power, full load | at most 116.8 mW (release 1.1's aim) | | block 117.1 mW (96.7 cells, 20.4 clock tree), over by 0.3 mW | | block 117.2 mW, over by 0.4 mW | `make power-report` |
-| idle and quarter-load power, standard cells | at most 15% and 40% of full load | | 1.7% (2.02 mW), 32.8% (38.4 mW) | | 1.7% (2.02 mW), 32.8% (38.5 mW) | `make check-power` |
-| SLVT share | at most 35% of cells | 5.6% | 10.7% (block 6.4%) | 5.6% | 10.7% (block 6.4%) | `make check-slvt` |
+| setup at 1.1 GHz, slow corner | slack >= 0 | +29.9 ps | +13.8 ps; flat +15.1 ps | +29.6 ps | +13.8 ps; flat +15.1 ps | whole sign-off; `make check-flat-timing` |
+| hold, worst corner | slack >= 0; flat at least +4 ps | +7.4 ps | +9.9 ps; flat +7.4 ps | +7.4 ps | +9.9 ps; flat +7.4 ps | whole sign-off; `make check-flat-timing` |
+| skew | flat within 100 ps, shares of 50 ps | 10.5 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 52.5 ps | 10.1 to 20.9 ps | 37.3 to 49.2 ps; flat 41.5 to 51.9 ps | `make check-skew` |
+| static IR drop at full load | partition 0.5%, top 1.9%, both 3% at 1.25 times | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.72% VSS; both 2.57% and 2.60% | 0.38% VDD, 0.36% VSS | 1.68% VDD, 1.72% VSS; both 2.57% and 2.60% | whole sign-off |
+| standard-cell and clock-tree power, full load | at most 116.8 mW (release 1.1's aim) | | block 115.9 mW (95.6 cells, 20.4 clock tree) | | block 116.0 mW (95.6 cells, 20.4 clock tree) | `make power-report` |
+| idle and quarter-load power, standard cells | at most 15% and 40% of full load | | 1.7% (1.99 mW), 32.7% (38.0 mW) | | 1.7% (1.99 mW), 32.7% (38.0 mW) | `make check-power` |
+| SLVT share | at most 35% of cells | 5.6% | 6.7% (block 5.8%) | 5.6% | 6.7% (block 5.8%) | `make check-slvt` |
 | die area | at most 10,263 and 126,646 um2 | 10,262 um2 | 126,645 um2 | same outline | same outline | goals; frozen |
 | partition utilization | 54% | 54.6% placed (window 52 to 55%), 56.4% final | | unchanged | | placement report; sign-off |
 | spare cells and their area | about 2% of logic cells | 375 in 25 groups (1.95%), 43.7 um2 | 330 in 22 groups (2.0%), 38.5 um2 | 120 used | none used | taps stage; ECO stage |
@@ -53,8 +53,8 @@ register files rest on their typical-only view and are estimates.
 | DRC and LVS | clean | pass | pass | pass | pass | whole sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 18 of 20 | 26 of 30, 17 of 20 | 27 of 30, 18 of 20 | whole sign-off |
 | line and branch coverage | at least 90% | 100%, 100% | 99.7%, 99.2% | 100%, 100% | 99.7%, 99.2% | whole sign-off |
-| timing model against flat timing | within 2% or 3 ps | | 5,272 of 5,322 figures within tolerance at the slow corner, 5,276 at the fast: fails (pending) | | 5,272 of 5,322 at the slow corner, 5,276 at the fast: fails, as on the base (pending) | `make check-model` |
-| size | about 215,000 cells in the block | 22,972 | 31,849 (block 215,625) | same cells | same cells | whole sign-off, placed cells |
+| timing model against flat timing | within 2% or 3 ps | | 5,322 of 5,322 figures at each of 3 corners | | 5,322 of 5,322 figures at each of 3 corners | `make check-model` |
+| size | about 215,000 cells in the block | 22,972 | 31,879 (block 215,655) | same cells | same cells | whole sign-off, placed cells |
 
 What the revision changed:
 
@@ -62,10 +62,10 @@ What the revision changed:
 |---|---|---|
 | function | each resolved channel rounds to nearest, floor((S + 4) / 8) | ID reads 0x464D5502 |
 | spare cells used, of those placed | 120 of 375: XOR2x2 32 of 50, NOR2x2 18 of 25, NAND2x2 15 of 25, NOR2x1 14 of 25, NAND2x1 13 of 25, XNOR2x2 12 of 50, INVx2 10 of 25, AOI21x1 4 of 25, INVx1 2 of 50 | none; 2 of 8 revision bits moved to the other tie cell of their pair |
-| distance of the used spares from the logic they join | 3.7 to 84.2 um, 33.9 um on average, 71 of 120 over 30 um (each listed in the run record) | the pairs abut |
+| distance of the used spares from the logic they join | 3.7 to 84.2 um, 33.9 um on average, 71 of 120 over 30 um (each listed in the revision's run record) | the pairs abut |
 | cells added, removed, resized, moved (frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | nets routed again (stage, and frozen check) | 196, 204 | 2, 2 |
-| masks made again (GDS layers that differ) | M2 to M6 and V1 to V5 (GDS 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0); M1 and every base layer equal | the same ten layers, M1 and M7 to M9 and their vias equal |
+| masks made again (GDS layers that differ) | M2 to M6 and V1 to V5 (GDS 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0); M1 and every base layer equal | the same ten layers; M1, M7 to M9 and their vias equal |
 | changed paths, slow-corner setup against the plan's budget | +29.1 ps at `color[31]`, all 32 met; the budget read +31 ps on the trial | none timed (tie nets) |
 | changed paths, fast-corner hold and worst slew | hold +80.0 ps or more; worst slew on the worst path 136 ps, every pin within the 320 ps limit | |
 
@@ -109,10 +109,12 @@ runs on the final netlists with the routed parasitics, at the typical corner, wh
 corner. The window is the bench's, about 400 core cycles, and each partition copy takes its own activity. `make
 power-breakdown` splits the full-load figure by unit and by class.
 
-In release 1.2 the base reads 117.07 mW of standard cells and clock tree at full load (96.71 and 20.36 mW) and the
-revision 117.17 mW, against release 1.1's 116.13 mW and its aim of 116.8 mW. By unit, the intake's hold cells, which
-took flat hold from +1.3 to +7.4 ps, added 0.38 mW and the crossbar's repair buffers 0.68 mW, while others fell a
-little; the spare cells leak 0.04 mW (runs/2026-12-26-release-1.2-base.rst). The tables below are release 1.1's.
+In release 1.2 the base reads 115.94 mW of standard cells and clock tree at full load (95.58 and 20.36 mW) and the
+revision 116.04 mW (95.65 and 20.39 mW), against release 1.1's 116.13 mW and its aim of 116.8 mW. The record runs of the base read
+117.07 mW: the intake's hold cells, which took flat hold from +1.3 to +7.4 ps, had added 0.38 mW and the crossbar's
+repair buffers 0.68 mW. The top's route stage now gives setup slack past 15 ps back to power before hold repair, which
+took 1.13 mW off and flat setup from +24.2 to +15.1 ps, with flat hold unchanged (runs/2026-12-26-release-1.2.rst). The
+spare cells leak 0.04 mW. The tables below are release 1.1's.
 
 | load | standard cells | clock tree | register files (estimate) | block |
 |---|---|---|---|---|
@@ -159,23 +161,27 @@ The test command, which CI runs on every landing, is
 It runs three lanes side by side: the sign-off command's lock, design, bench, coverage and mutant checks of each level
 and of each level's metal revision (two lanes), and synthesis and the layout flow through placement of both levels
 (the top on the routed partition's views) with the equivalence proof of the placed partition, the early sign-off of
-both levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about 16
-minutes (983 s at commit `b131fbb`) on this machine. .ci/run runs it on a clean checkout and first stops, naming the
+both levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about 18
+minutes (1,067 s at commit `924b2cf`) on this machine. .ci/run runs it on a clean checkout and first stops, naming the
 disk, when less than 10 GB is free.
 
 - `make signoff` rebuilds both levels of the base from the sources to GDS and stops unless their GDS equals the base
-  record (signoff/base_gds.sha256). It then runs `signoff` on the partition and the top and the project's own checks
-  (flat timing and skew, SLVT share, four-state reset runs on the RTL and the final netlists, scan shift through every
-  chain, power ratios, BIST on the whole final netlist, the power report and its breakdown, the register files' path
-  slack, the timing model against flat timing, the equivalence proofs of surviving mutants and the bench's assertions
-  against the others). Last it makes the metal revision from the base's final databases and runs the same on it, with
-  the layer-by-layer XOR of its GDS against the base's. `SIGNOFF_ARGS=--record` writes the figures to
-  runs/signoff.csv. `make signoff-base` runs the base's steps alone, and `make base-record` writes the base record.
+  record (signoff/base_gds.sha256). It then builds the metal revision from the base's final databases, with every
+  layout, view and netlist that the runs read, and runs two lanes side by side: `signoff` on the partition, the top
+  and the revision's two configurations, one after another on `SIGNOFF_THREADS` cores (10), and the project's own
+  checks on both revisions on `THREADS` (flat timing and skew, SLVT share, four-state reset runs on the RTL and the
+  final netlists, scan shift through every chain, power ratios, BIST on the whole final netlist, the register files'
+  path slack, the timing model against flat timing, the equivalence proofs of surviving mutants, the bench's
+  assertions against the others, and the layer-by-layer XOR of the revision's GDS against the base's). The power
+  report and its breakdown of each revision come last, since they compare against the runs. `SIGNOFF_ARGS=--record`
+  writes the figures to runs/signoff.csv. `make signoff-base` runs the base's steps alone, one after another, and
+  `make base-record` writes the base record.
 - `make eco-src` applies the patches in eco/ to a copy of the RTL, bench and model; `make eco-part` and `make eco-top`
   are the metal ECO stages; `make checks-eco`, `make mutant-tests-eco`, `make eco-masks` and `make eco-liberty` check
   and compare the revision.
-- `make handoff` collects the hand-off of the top (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC,
-  pin file and a manifest) into build/handoff. doc/integration.rst describes it.
+- `make handoff` collects the hand-off of the base's top (GDS, LEF, Liberty at three corners, netlists, SPEF,
+  stand-alone SDC, pin file and a manifest) into build/handoff, and `make handoff-eco` that of the metal revision into
+  build/handoff-eco. doc/integration.rst describes them.
 - `make cell-breakdown` sorts each level's final cells by the flow step that added them.
 
 build/ is a scratch folder, and everything in it is rebuilt from the committed files. The project needs the `signoff`
@@ -201,29 +207,28 @@ Closed for release 1.1 (signed off at `3212072`): the specification, the referen
 levels, the constraints of both modes, the layout of both levels to GDS, the whole sign-off of both levels in one call,
 the project's own checks, the hand-off.
 
-Closed for release 1.2 so far:
+Closed for release 1.2 (closing run `2026-12-26-release-1.2` at `fa0578d`):
 
-- The base: spare cells at both levels (375 and 330, about 2% of the logic cells), the revision field of tie-cell pairs,
-  the synthesis margin on the partition's output registers, flat hold of +7.4 ps at the fast corner. Its record run
-  gave SIGNOFF PASS at both levels from a clone where the lock compares, and its GDS is recorded.
-- The metal revision (rounded resolve, ID 0x464D5502): the RTL and bench patches in eco/, the directed rounding
-  cases, the metal ECO stages at both levels, the sign-off configurations with the frozen table, and its sign-off on the base's record build (SIGNOFF PASS at both levels, no base cell added, removed, moved or resized), with every own check but the timing model check passing on it.
+- The base: spare cells at both levels (375 and 330, about 2% of the logic cells), the revision field of tie-cell
+  pairs, the synthesis margin on the partition's output registers, power recovery at the top, flat hold of +7.4 ps at
+  the fast corner with full-load power of 115.94 mW, under release 1.1's aim of 116.8 mW. Its GDS is recorded, and the
+  closing call rebuilt it to the same bytes.
+- The metal revision (rounded resolve, ID 0x464D5502): the RTL and bench patches in eco/, the directed rounding cases,
+  the metal ECO stages at both levels, the sign-off configurations with the frozen table (no base cell added, removed,
+  moved or resized; the clock tree, pins and outline held), the layer-by-layer XOR of its masks.
+- One `make signoff SIGNOFF_ARGS=--record` call on a fresh clone placed where the lock compares: SIGNOFF PASS for
+  `fmu_part`, `fmu`, `fmu_part_eco` and `fmu_eco`, and every own check passing on both revisions. The `--release` runs
+  of the four configurations on the same build, and the hand-off of each revision (`make handoff`, `make handoff-eco`).
 - A trial metal change on the base that does not ship (runs/2026-12-26-eco-trial.rst): frozen, equiv, rtl and slack
   passed at both levels, and the two base faults that it showed were mended.
 - The design review of the metal-revision plan (doc/design_review.rst, Release 1.2).
 
 Open, or thin:
 
-- Release 1.2 is not signed off: the one-call closing run of the base and the revision (`make signoff
-  SIGNOFF_ARGS=--record` on a fresh clone), the `--release` runs of all four configurations and `make handoff` for
-  each revision are still to be made.
-- The timing model check fails on the base (pending): 50 of 5,322 figures, all setup and hold of `in_data` and
-  `out_ready`, miss flat timing by up to 5.6 ps. Those ports' hold cells came with the flat hold repair, the likely
-  cause, not yet shown.
-- Full-load power of standard cells and clock tree is 117.07 mW against release 1.1's aim of 116.8 mW (pending). The
-  flat hold repair took 0.38 mW of it. The trade is in runs/2026-12-26-release-1.2-base.rst, and the aim stays.
 - The top's skew is 49.2 ps against its 50 ps share at the slow corner. Trials that upsized the late crossbar
   branches made it worse (runs/2026-12-26-eco-stage.rst).
+- The top's setup slack is +13.8 ps at the sign-off and +15.1 ps flat, less than release 1.1's, since the top's power
+  recovery keeps 15 ps.
 - Five of the twelve surviving mutants are not answered: fmu_part 25 and 28 and fmu 9, 13 and 91 stay undecided in
   proofs of up to an hour each (runs/2026-12-26-review-runs.rst). Three are caught by the RTL's assertions in `make
   mutant-tests` (and on the revision in `make mutant-tests-eco`) and four are proved equivalent. The FMU plan,
@@ -231,8 +236,11 @@ Open, or thin:
   mutants without assertions.
 - After the rounding, few XOR spares are left near the resolve (design review M4), so a second change there would
   take spares 30 um and more away.
-- The revision's partition timing view reads a minimum period of 909.0 ps against the base's 884.8 ps, which its
-  worst internal slack (+24.2 ps) does not explain.
+- The revision's partition timing view reads a minimum period of 909.0 ps against the base's 884.8 ps. The timer's own
+  least period on the same database reads 884.8 ps, so the model writer's arc is off, for a reason not found.
+- The partition's timing views are written with the layout tool's default, which counts inputs of a gate that carry
+  one signal as switching together, and no check compares them with the partition's flat timing. The top's model is
+  written without it and meets flat timing.
 - The bench's `bist_stuck` run expects the stuck bits in `g_part[3]`; the netlist BIST check takes the expectation from
   the stuck pattern itself for the other partitions.
 - Paths and power through the register files rest on their typical-only view, so those figures are estimates. One RC
