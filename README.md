@@ -161,8 +161,8 @@ The test command, which CI runs on every landing, is
 It runs three lanes side by side: the sign-off command's lock, design, bench, coverage and mutant checks of each level
 and of each level's metal revision (two lanes), and synthesis and the layout flow through placement of both levels
 (the top on the routed partition's views) with the equivalence proof of the placed partition, the early sign-off of
-both levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about 18
-minutes (1,067 s at commit `924b2cf`) on this machine. .ci/run runs it on a clean checkout and first stops, naming the
+both levels and the floorplan check. It ends with a line that counts the steps passed and failed, and took about 16
+minutes (987 s at commit `c6aa91e`) on this machine. .ci/run runs it on a clean checkout and first stops, naming the
 disk, when less than 10 GB is free.
 
 - `make signoff` rebuilds both levels of the base from the sources to GDS and stops unless their GDS equals the base
