@@ -7,7 +7,16 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 export BUILD THREADS PLATFORM
 
-.PHONY: ir-maps all test test-lane bench-part bench-top pictures cell-breakdown clean
+# SPEED GRADE
+# One layout is built and signed off at two speed grades, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
+# The constraints read the core period from CORE_PERIOD_PS. Synthesis and layout are built against
+# the faster grade; a run of the sign-off command sets the period of its own configuration, and an
+# own check made at the other grade sets it on its own command line.
+LAYOUT_PERIOD_PS ?= 833
+CORE_PERIOD_PS   ?= $(LAYOUT_PERIOD_PS)
+export CORE_PERIOD_PS
+
+.PHONY: ir-maps all test test-lane bench-part bench-top bench-part-1200 bench-top-1200 pictures cell-breakdown clean
 
 all: test
 
@@ -38,14 +47,33 @@ bench-part:
 bench-top:
 	signoff run signoff/fmu.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
 
+# The 1.2 GHz grade runs the same bench at the faster clock. Its coverage and mutant draws are
+# recorded in the run records rather than repeated on every landing.
+SIGNOFF_FUNCTION_1200 ?= lock,design,bench
+
+bench-part-1200:
+	signoff run signoff/fmu_part_1200.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_1200)
+
+bench-top-1200:
+	signoff run signoff/fmu_1200.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_1200)
+
+# Early runs of the 1.2 GHz grade's constraints, beside those of the 1.1 GHz grade.
+.PHONY: early-part-1200 early-top-1200
+
+early-part-1200:
+	signoff run signoff/fmu_part_1200.toml -j $(THREADS) --early $(or $(wildcard $(BUILD)/fmu_part/place/placed.def),$(BUILD)/fmu_part/synth/synth.v)
+
+early-top-1200:
+	signoff run signoff/fmu_1200.toml -j $(THREADS) --early $(or $(wildcard $(BUILD)/fmu/place/placed.def),$(BUILD)/fmu/synth/synth.v)
+
 # LANDING CHECKS
 # Three lanes run side by side, each with its own thread count, and each lane
 # runs its steps in order. The layout lane keeps 4 threads, at which the layout
 # repeats exactly. Every step runs, and the summary counts the steps that failed.
 TEST_LANES          ?= function-top function-part layout
-TEST_STEPS_function-top  = bench-top bench-top-eco
-TEST_STEPS_function-part = bench-part bench-part-eco
-TEST_STEPS_layout        = place-part eq-part early-part place-top early-top check-floorplan
+TEST_STEPS_function-top  = bench-top bench-top-1200
+TEST_STEPS_function-part = bench-part bench-part-1200
+TEST_STEPS_layout        = place-part eq-part early-part early-part-1200 place-top early-top early-top-1200 check-floorplan
 TEST_THREADS_function-top  ?= 6
 TEST_THREADS_function-part ?= 4
 TEST_THREADS_layout        ?= 4
@@ -104,12 +132,11 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 
 # SIGN-OFF
 # Every level of the base from its sources to GDS, checked against the base's record, then the
-# sign-off command and the project's own checks on the base, and the same on the metal revision,
-# which starts from the base's final databases. A rebuilt base whose GDS differs from the record
-# stops the run, since the revision is judged against the recorded base. Every other step runs,
-# and the target fails if any of them failed. SIGNOFF_ARGS passes --release or --record to every
-# run of the command. signoff-base runs the base's steps alone, without the record, for the run
-# that makes the record (make base-record).
+# sign-off command at both speed grades and the project's own checks. A rebuilt base whose GDS
+# differs from the record stops the run. Every other step runs, and the target fails if any of
+# them failed. SIGNOFF_ARGS passes --release or --record to every run of the command.
+# signoff-base runs the steps alone, without the record, for the run that makes the record
+# (make base-record).
 #
 # make signoff builds every layout, view and netlist first, in one make call. It then runs two
 # lanes side by side, each a list of steps one after another: the four runs of the sign-off
@@ -118,21 +145,16 @@ runs/img/%_ir.png: scripts/ir_map.py FORCE
 # have ended. Each lane writes its log under $(BUILD)/lanes and prints it at the end.
 SIGNOFF_ARGS       ?=
 SIGNOFF_THREADS    ?= 10
-SIGNOFF_BASE_STEPS ?= signoff-part signoff-top check-own check-scan check-power check-bist-netlist check-xprop-netlist \
-  power-report power-breakdown regfile-slack check-model mutant-proofs mutant-tests
-SIGNOFF_ECO_STEPS  ?= signoff-part-eco signoff-top-eco checks-eco mutant-tests-eco eco-masks
-SIGNOFF_STEPS      ?= $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
-
-SIGNOFF_INPUTS     = gds-part views-part gds-top views-top eco-src synth-part-eco synth-top-eco \
-  gds-part-eco views-part-eco gds-top-eco views-top-eco
-SIGNOFF_LANE_RUNS  = signoff-part signoff-top signoff-part-eco signoff-top-eco
+SIGNOFF_INPUTS     = gds-part views-part gds-top views-top
+SIGNOFF_LANE_RUNS  = signoff-part signoff-top signoff-part-1200 signoff-top-1200
 SIGNOFF_LANE_OWN   = check-own check-scan check-power check-bist-netlist check-xprop-netlist regfile-slack check-model \
-  mutant-proofs mutant-tests checks-eco-early mutant-tests-eco eco-masks
-SIGNOFF_LAST       = power-report power-breakdown checks-eco-power
+  mutant-proofs mutant-tests
+SIGNOFF_LAST       = power-report power-breakdown
 SIGNOFF_LANES      = $(BUILD)/lanes
+SIGNOFF_BASE_STEPS ?= $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_OWN) $(SIGNOFF_LAST)
 
-.PHONY: signoff signoff-base signoff-steps signoff-part signoff-top signoff-part-eco signoff-top-eco base-record
-.PHONY: signoff-inputs signoff-lanes checks-eco-early checks-eco-power
+.PHONY: signoff signoff-base signoff-steps signoff-part signoff-top signoff-part-1200 signoff-top-1200 base-record
+.PHONY: signoff-inputs signoff-lanes
 
 signoff-part: gds-part views-part
 	signoff run signoff/fmu_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
@@ -140,18 +162,11 @@ signoff-part: gds-part views-part
 signoff-top: gds-top views-top
 	signoff run signoff/fmu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-part-eco: gds-part-eco views-part-eco synth-part-eco
-	signoff run signoff/fmu_part_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-part-1200: gds-part views-part
+	signoff run signoff/fmu_part_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-top-eco: gds-top-eco views-top-eco synth-top-eco
-	signoff run signoff/fmu_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-
-# The revision's own checks in two parts: those that read no sign-off run, and its power report.
-checks-eco-early:
-	@$(MAKE) --no-print-directory checks-eco ECO_CHECK_STEPS="$(filter-out power-report-eco power-breakdown,$(ECO_CHECK_STEPS))"
-
-checks-eco-power:
-	@$(MAKE) --no-print-directory checks-eco ECO_CHECK_STEPS="power-report-eco power-breakdown"
+signoff-top-1200: gds-top views-top
+	signoff run signoff/fmu_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-steps:
 	@failed=0; \

@@ -1,13 +1,15 @@
 # METAL REVISION
-# The revision's RTL, bench and model are the base's with the patches in eco/ applied, in a copy
-# under the build folder whose design descriptions name the copy's own files.
+# A revision's RTL, bench and model are the base's with its patches applied, in a copy under the
+# build folder whose design descriptions name the copy's own files. The base of release 1.3 has no
+# revision yet: ECO_PATCHES and ECO_CHANGE_fmu_part name a revision's patches and partition change
+# when there is one, and eco/fmu_revision.tcl moves the top's revision field for any revision.
 ECO         = $(BUILD)/eco
 ECO_SRC     = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  = $(ECO_PATCHES) scripts/eco_source.py design.json $(wildcard designs/*.json) \
   $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.sv)
 
-.PHONY: eco-src bench-part-eco bench-top-eco
+.PHONY: eco-src
 
 $(ECO_SRC).stamp: $(ECO_INPUTS) FORCE
 	$(stamp)
@@ -18,14 +20,6 @@ $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 
 eco-src: $(ECO_SRC)/design.json
 
-# FUNCTION
-# The same checks as the base's, on the revision's copy.
-bench-part-eco: eco-src
-	signoff run signoff/fmu_part_eco.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
-
-bench-top-eco: eco-src
-	signoff run signoff/fmu_eco.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION)
-
 # METAL STAGES
 # Each level's revision starts from the base's final database. The partition's
 # stage binds the change's gates to spare cells and routes their nets, then
@@ -34,7 +28,7 @@ bench-top-eco: eco-src
 # writes the top's database against the revised partition's views.
 ECO_PART = $(ECO)/fmu_part
 ECO_TOP  = $(ECO)/fmu
-ECO_CHANGE_fmu_part ?= eco/fmu_part_round.tcl
+ECO_CHANGE_fmu_part ?=
 ECO_CHANGE_fmu      ?= eco/fmu_revision.tcl
 ECO_ENV_fmu_part = ECO_BASE=$(PART) ECO_OUT=$(ECO_PART) STAGE_DIR=$(ECO_PART) ECO_CHANGE=$(ECO_CHANGE_fmu_part)
 ECO_ENV_fmu      = ECO_BASE=$(TOP) STAGE_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_PART)/views ECO_CHANGE=$(ECO_CHANGE_fmu) \

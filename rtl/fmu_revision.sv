@@ -3,7 +3,7 @@ module fmu_revision (
   output logic [7:0] revision
 );
 
-  localparam logic [7:0] VALUE = 8'h01;
+  localparam logic [7:0] VALUE = 8'h02;
 
   // Both cells of a pair are kept and placed together, so that a change in metal alone
   // moves a bit's wire from one to the other.

@@ -19,10 +19,12 @@ lib = { slow = "build/fmu_part/views/fmu_part_slow.lib", typical = "build/fmu_pa
 [[mode]]
 name = "func"
 sdc = ["constraints/fmu/func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmu/shift.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[inserted]]
 hold = { scan_en = 0 }

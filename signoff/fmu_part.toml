@@ -12,10 +12,12 @@ model = ["models/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/fmu_part/func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmu_part/shift.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[inserted]]
 hold = { scan_en = 0 }

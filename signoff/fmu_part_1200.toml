@@ -1,14 +1,12 @@
-include = "signoff/fmu_part.limits.toml"
-design = "build/eco/src/designs/fmu_part.json"
+# The 1.2 GHz grade of the partition: the same layout, netlist, views, GDS and parasitics as
+# fmu_part.toml, timed, simulated and powered with a core period of 833 ps.
+include = "signoff/fmu_part_1200.limits.toml"
+design = "designs/fmu_part_1200.json"
 
 [files]
-synth = "build/eco/fmu_part/synth/synth.v"
-def = "build/eco/fmu_part/final/final.def"
-gds = "build/eco/fmu_part/final/fmu_part.gds"
-
-[frozen]
-start = "build/fmu_part/final/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+synth = "build/fmu_part/synth/synth.v"
+def = "build/fmu_part/final/final.def"
+gds = "build/fmu_part/final/fmu_part.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -16,10 +14,12 @@ model = ["models/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/fmu_part/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmu_part/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -30,8 +30,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4545]
-output_ns = [0.0, 0.3636]
+input_ns = [0.0, 0.4165]
+output_ns = [0.0, 0.3332]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -1,14 +1,13 @@
-include = ["signoff/fmu.limits.toml", "signoff/fmu_bumps.toml"]
-design = "build/eco/src/design.json"
+# The 1.2 GHz grade of the top: the same layout, netlist, views, GDS and parasitics as fmu.toml,
+# timed, simulated and powered with a core period of 833 ps. Its partitions report through
+# fmu_part_1200's run.
+include = ["signoff/fmu_1200.limits.toml", "signoff/fmu_bumps.toml"]
+design = "designs/fmu_1200.json"
 
 [files]
-synth = "build/eco/fmu/synth/synth.v"
-def = "build/eco/fmu/final/final.def"
-gds = "build/eco/fmu/final/fmu.gds"
-
-[frozen]
-start = "build/fmu/final/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+synth = "build/fmu/synth/synth.v"
+def = "build/fmu/final/final.def"
+gds = "build/fmu/final/fmu.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -16,18 +15,20 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fmu_part"
-lef = "build/eco/fmu_part/views/fmu_part.lef"
-gds = "build/eco/fmu_part/final/fmu_part.gds"
-report = "build/signoff/fmu_part_eco/report.json"
-lib = { slow = "build/eco/fmu_part/views/fmu_part_slow.lib", typical = "build/eco/fmu_part/views/fmu_part_typical.lib", fast = "build/eco/fmu_part/views/fmu_part_fast.lib" }
+lef = "build/fmu_part/views/fmu_part.lef"
+gds = "build/fmu_part/final/fmu_part.gds"
+report = "build/signoff/fmu_part_1200/report.json"
+lib = { slow = "build/fmu_part/views/fmu_part_slow.lib", typical = "build/fmu_part/views/fmu_part_typical.lib", fast = "build/fmu_part/views/fmu_part_fast.lib" }
 
 [[mode]]
 name = "func"
 sdc = ["constraints/fmu/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmu/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[inserted]]
 hold = { scan_en = 0 }

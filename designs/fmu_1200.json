@@ -1,0 +1,98 @@
+{
+ "top": "fmu",
+ "files": [
+  "rtl/fmu_pkg.sv",
+  "rtl/fmu_sram.sv",
+  "rtl/fmu_clock_gate.sv",
+  "rtl/fmu_sync.sv",
+  "rtl/fmu_reset_sync.sv",
+  "rtl/fmu_part_plane_match.sv",
+  "rtl/fmu_part_merge.sv",
+  "rtl/fmu_part_blend.sv",
+  "rtl/fmu_part_occupancy.sv",
+  "rtl/fmu_part_resolve.sv",
+  "rtl/fmu_part_bist.sv",
+  "rtl/fmu_part.sv",
+  "rtl/fmu_reset.sv",
+  "rtl/fmu_reg_side.sv",
+  "rtl/fmu_revision.sv",
+  "rtl/fmu_core_regs.sv",
+  "rtl/fmu_sequencer.sv",
+  "rtl/fmu_intake.sv",
+  "rtl/fmu_arbiter.sv",
+  "rtl/fmu_crossbar.sv",
+  "rtl/fmu_activity.sv",
+  "rtl/fmu_collect.sv",
+  "rtl/fmu.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.833,
+   "target_ns": 0.833
+  },
+  {
+   "port": "clk_reg",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_reg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "fmu_tb",
+  "files": [
+   "model/fmu_model_pkg.sv",
+   "tb/fmu_model_cases_pkg.sv",
+   "tb/fmu_stimulus_pkg.sv",
+   "tb/fmu_tb.sv"
+  ],
+  "inc": [],
+  "plusargs": [
+   "+test=workload",
+   "+test=idle",
+   "+test=quarter",
+   "+test=collide",
+   "+test=random +seed=1",
+   "+test=resolve",
+   "+test=regs",
+   "+test=bist",
+   "+test=bist_stuck +sram_stuck=g_part[3]",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_both +verilator+rand+reset+2"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/fmu_model_pkg.sv",
+ "macros": [
+  "fakeregfile_128x64",
+  "fmu_part"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/fmu/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_merge_sets_per_cycle",
+  "claimed": 8.0
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
