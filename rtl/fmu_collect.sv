@@ -40,7 +40,7 @@ module fmu_collect
   logic                                load_out;
   logic                                advance;
   logic [DEPTH-1:0]                    entry_clk;
-  logic                                out_clk;
+  logic [LANES-1:0]                    out_clk;          // one gate a lane
 
   // PARTITION RESULTS
   always_ff @(posedge clk) begin
@@ -127,19 +127,23 @@ module fmu_collect
     end
   end
 
-  // The next beat is chosen from flops alone. out_ready drives only the enable of this clock
-  // gate, which keeps it off the 256 data flops and their wires.
+  // The next beat is chosen from flops alone. out_ready drives only the enables of these clock
+  // gates, which keeps it off the 256 data flops and their wires. Each lane has a gate of its own
+  // beside its flops, so that the tree clocks the gate late, near its flops, and out_ready has
+  // most of the cycle after its input delay. One gate over the whole row sat high in the tree.
   assign next_beat = held_q ? oldest : beat;
 
-  fmu_clock_gate u_gate_out (
-    .clk         (clk),
-    .enable      (load_out),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_out
+    fmu_clock_gate u_gate_out (
+      .clk         (clk),
+      .enable      (load_out),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk[lane])
+    );
 
-  always_ff @(posedge out_clk) begin
-    out_data_q <= next_beat;
+    always_ff @(posedge out_clk[lane]) begin
+      out_data_q[lane*COLOR_W +: COLOR_W] <= next_beat[lane*COLOR_W +: COLOR_W];
+    end
   end
 
   // CREDITS

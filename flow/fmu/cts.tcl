@@ -49,6 +49,21 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# GATES ENABLED FROM PORTS
+# A gate whose enable comes from an input port within the cycle takes the SLVT flavour, since
+# its setup time is about 20 ps shorter than the RVT gate's at the slow corner. The swap comes
+# before the tree, so that the builder balances the gate's own delay.
+set block [ord::get_db_block]
+set fast_gate_master [[ord::get_db] findMaster $fast_gate_cell]
+foreach inst [$block getInsts] {
+  foreach pattern $port_gates {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $inst swapMaster $fast_gate_master
+      puts "clock gate [$inst getName] now [$fast_gate_master getName]"
+    }
+  }
+}
+
 # CLOCK TREE
 # The partitions' clock pins are sinks whose own tree delay comes from their
 # timing views, so the builder hangs them early enough that their flops line

@@ -83,6 +83,10 @@ set max_routing_layer M7
 # PLACEMENT
 set density_margin 0.08
 
+# CLOCK TREE
+set fast_gate_cell ICGx1_ASAP7_75t_SL
+set port_gates {u_collect.g_out*.u_gate_out.u_icg u_intake.g_entry*.u_gate.u_icg}   ;# enabled by out_ready and in_valid
+
 # ASYNCHRONOUS INPUTS
 # Pins that are synchronized as levels, so that no scan chain may end on their first stage.
 set ::asynchronous_inputs {rst_core_n rst_reg_n}
