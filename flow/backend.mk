@@ -59,15 +59,17 @@ gds-part: $(PART)/final/fmu_part.gds $(PART)/final/final.png
 # VIEWS
 # Each corner's timing model is written in a session that has only that corner
 # loaded, since with several the fast model takes the slow clock-to-output. The
-# abstract is written in the slow corner's session.
-VIEW_CORNERS = slow typical fast
+# abstract is written in the slow corner's session. The views of both levels
+# take the router's settings from the top's hook file.
+VIEW_CORNERS    = slow typical fast
+PNR_HOOKS_VIEWS = $(PNR_HOOKS_fmu)
 
 define view
 $(PART)/views/fmu_part_$(1).lib: $(PART)/final/final.odb $(PART)/final/fmu_part.spef flow/fmu_part/views.tcl flow/fmu_part/settings.tcl \
-    flow/backend.mk $(FLOW_COMMON) $(PART_SDCS)
+    flow/backend.mk $(FLOW_COMMON) $(PART_SDCS) $(PNR_HOOKS_VIEWS)
 	@mkdir -p $$(@D)
 	@echo "fmu_part: views, $(1)"
-	@$(BACKEND_ENV) VIEW_CORNER=$(1) $$(PNR) flow/fmu_part/views.tcl > $(PART)/views/views_$(1).log 2>&1 || \
+	@$(BACKEND_ENV) PNR_HOOKS=$(PNR_HOOKS_VIEWS) VIEW_CORNER=$(1) $$(PNR) flow/fmu_part/views.tcl > $(PART)/views/views_$(1).log 2>&1 || \
 	  { grep -v '^read ' $(PART)/views/views_$(1).log | tail -20; exit 1; }
 endef
 

@@ -55,10 +55,10 @@ $(ECO_PART)/final/fmu_part.gds: $(ECO_PART)/final/final.odb flow/common/stream_g
 
 define eco_part_view
 $(ECO_PART)/views/fmu_part_$(1).lib: $(ECO_PART)/final/final.odb flow/fmu_part/views.tcl flow/fmu_part/settings.tcl flow/backend.mk \
-    $(FLOW_COMMON) $(PART_SDCS)
+    $(FLOW_COMMON) $(PART_SDCS) $(PNR_HOOKS_VIEWS)
 	@mkdir -p $$(@D)
 	@echo "fmu_part: revision views, $(1)"
-	@$(BACKEND_ENV) STAGE_DIR=$(ECO_PART) VIEW_CORNER=$(1) $$(PNR) flow/fmu_part/views.tcl > $(ECO_PART)/views/views_$(1).log 2>&1 || \
+	@$(BACKEND_ENV) STAGE_DIR=$(ECO_PART) PNR_HOOKS=$(PNR_HOOKS_VIEWS) VIEW_CORNER=$(1) $$(PNR) flow/fmu_part/views.tcl > $(ECO_PART)/views/views_$(1).log 2>&1 || \
 	  { grep -v '^read ' $(ECO_PART)/views/views_$(1).log | tail -20; exit 1; }
 endef
 

@@ -2,6 +2,18 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/setup.tcl
 source $flow/fmu_part/settings.tcl
 
+# HOOKS
+# The router's own settings come from a hook file, when the tools give one.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[info procs ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
 # ONE CORNER
 set corner $::env(VIEW_CORNER)
 set platform $::env(PLATFORM)
@@ -29,6 +41,10 @@ read_spef $stage_dir/final/$design.spef
 
 set out $stage_dir/views
 file mkdir $out
+# The model is read by a timer that takes each input of a gate on its own, as
+# the sign-off's timer does. A hook gives the settings that make this session
+# time gates so, where the tools need any.
+run_hook before_timing_model
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 with_output_to_variable text {
