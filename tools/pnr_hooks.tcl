@@ -1,6 +1,7 @@
 # ROUTER HOOKS
-# The top's flow calls these at fixed points. They hold the router's own
-# commands and options, which OpenROAD does not have.
+# The flows call these at fixed points: the top's stages, and the timing views
+# of both levels. They hold the router's own commands and options, which
+# OpenROAD does not have.
 
 # No limit asks for the router's noise cures, which buffered about 12,300
 # nets into and over the partitions after global routing.
@@ -18,7 +19,7 @@ proc hook_args_repair_hold {} {
 # top's timing model of release 1.2 that put 5.4 ps on an AO32x1 whose inputs
 # share the intake's pending OR tree, and the model missed flat timing by up
 # to 6.1 ps on 50 figures of in_data. Written one by one, every figure was
-# within 2.9 ps at all three corners.
+# within 2.9 ps at all three corners. The partition's views are written so too.
 proc hook_before_timing_model {} {
   set_joint_inputs 0
 }
