@@ -45,12 +45,46 @@ file mkdir $out
 # the sign-off's timer does. A hook gives the settings that make this session
 # time gates so, where the tools need any.
 run_hook before_timing_model
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+set model $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model
+
+# LEAST PERIOD
+# The model's minimum period is set to the least period that this session
+# reads for each clock. The router's model writer times the paths inside with
+# every output at its driver's largest load and caps the figure at the clock's
+# period. An output net that also feeds registers inside then sets the arc,
+# which read 909.0 ps for 884.8 in the metal revision of release 1.2.
+with_output_to_variable periods {
+  report_clock_min_period
+}
+set channel [open $model]
+set text [read $channel]
+close $channel
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![regexp "(?n)^$name period_min = (\[0-9.\]+) fmax" $periods -> least]} {
+    error "no least period of $name in:\n$periods"
+  }
+  set arc [string map [list CLOCK $name] {(related_pin : "CLOCK";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")([0-9.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([0-9.]+)("\);)}]
+  set found [regexp -all $arc $text]
+  if {$found != 1} {
+    error "$model holds $found minimum period arcs of $name, where one is expected"
+  }
+  regexp $arc $text -> - written
+  set figure [format %.5f $least]
+  regsub $arc $text "\\1$figure\\3$figure\\5" text
+  puts "least period of $name: $least ps, written into the model in place of [format %.1f $written] ps"
+}
+set channel [open $model.part w]
+puts -nonewline $channel $text
+close $channel
+file rename -force $model.part $model
 
 with_output_to_variable text {
   report_clock_latency -digits 1
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  report_clock_min_period
 }
 set channel [open $out/${design}_$corner.rpt w]
 puts $channel $text
