@@ -30,6 +30,7 @@ include checks/netlist_sim.mk
 include checks/regfile_slack.mk
 include checks/power_scan.mk
 include checks/power_report.mk
+include checks/part_views.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tools/eco.mk
