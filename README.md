@@ -182,6 +182,9 @@ disk, when less than 10 GB is free.
 - `make handoff` collects the hand-off of the base's top (GDS, LEF, Liberty at three corners, netlists, SPEF,
   stand-alone SDC, pin file and a manifest) into build/handoff, and `make handoff-eco` that of the metal revision into
   build/handoff-eco. doc/integration.rst describes them.
+- `make check-part-views` compares every corner's partition view with the partition's own timing on its routed
+  netlist and SPEF, at the grade that `CORE_PERIOD_PS` gives (run it with 909 and with 833). It is not among `make
+  signoff`'s own checks yet.
 - `make cell-breakdown` sorts each level's final cells by the flow step that added them.
 
 build/ is a scratch folder, and everything in it is rebuilt from the committed files. The project needs the `signoff`
@@ -236,11 +239,16 @@ Open, or thin:
   mutants without assertions.
 - After the rounding, few XOR spares are left near the resolve (design review M4), so a second change there would
   take spares 30 um and more away.
-- The revision's partition timing view reads a minimum period of 909.0 ps against the base's 884.8 ps. The timer's own
-  least period on the same database reads 884.8 ps, so the model writer's arc is off, for a reason not found.
-- The partition's timing views are written with the layout tool's default, which counts inputs of a gate that carry
-  one signal as switching together, and no check compares them with the partition's flat timing. The top's model is
-  written without it and meets flat timing.
+- Release 1.2's revision view of the partition reads a minimum period of 909.0 ps, where the timer reads 884.8 ps. The
+  model writer times the partition's inner paths with the output ports at their drivers' largest load and caps the
+  figure at the clock's period, and the revision's rounding adder reads two output nets
+  (runs/2026-12-26-part-views.rst). The view sessions now write the timer's least period into the arc. The handed-off
+  views of release 1.2 are unchanged, and the top's own arc has not been examined.
+- Release 1.2's partition views were written with the layout tool's default, which counts inputs of a gate that carry
+  one signal as switching together, and 16 setup and hold figures of `cfg_clear_color` are up to 18.7 ps off the
+  partition's own timing at the slow corner. The partition's views are now written as the top's are, and `make check-part-views` passes
+  them within 0.5 ps at every corner at both grades. At 833 ps the slow corner's least period, 884.2 ps, is over the
+  period, since release 1.2 was laid out against 909 ps.
 - The bench's `bist_stuck` run expects the stuck bits in `g_part[3]`; the netlist BIST check takes the expectation from
   the stuck pattern itself for the other partitions.
 - Paths and power through the register files rest on their typical-only view, so those figures are estimates. One RC
