@@ -13,10 +13,10 @@ PART_FILES := $(call design_files,designs/fmu_part.json)
 TOP_FILES  := $(call design_files,design.json)
 
 # LIBRARIES
-# Slow corner of each flavour, register file last. The partition meets its clock without SLVT,
-# the top needs it on a few paths. The equivalence check reads every flavour, since repair in the
-# layout flow may use any of them.
-PART_VT      ?= RVT LVT
+# Slow corner of each flavour, register file last. Both levels may map to SLVT where a path needs
+# it: at 833 ps the partition mapped without SLVT grew past its outline. The equivalence check
+# reads every flavour, since repair in the layout flow may use any of them.
+PART_VT      ?= RVT LVT SLVT
 TOP_VT       ?= RVT LVT SLVT
 SYNTH_EFFORT ?= high
 SYNTH_AIM    ?= 0.93
