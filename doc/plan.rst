@@ -262,6 +262,173 @@ the longer one. Figures that rest on the macro are estimates until a slow view e
      - (909 - 80 - 50 x 1.1 - 27) / 1.05
      - about 710
 
+Speed grades
+------------
+
+One layout is sold in two speed grades, sorted by test: 1.1 GHz (``clk_core`` at 909 ps) and 1.2 GHz (833 ps). Twelve
+blocks at eight sample sets a cycle give 105.6 G sets a second in the first and 115.2 G in the second. We build and
+close the layout at 833 ps and sign the same GDS, netlists, views and parasitics off at both periods
+(``fmu_part`` and ``fmu`` at 909 ps, ``fmu_part_1200`` and ``fmu_1200`` at 833 ps). ``clk_reg`` stays at 5 ns.
+
+Constraints by grade
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints read the core period from ``CORE_PERIOD_PS``, and every budget that derives from it follows. The
+stream and register-port budgets of the top are absolute, because the neighbours' clock-to-output and wires do not
+shrink with our period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - rule
+     - 909 ps
+     - 833 ps
+   * - partition input delay
+     - 50% of the period
+     - 454.5 ps
+     - 416.5 ps
+   * - partition output delay
+     - 40% of the period
+     - 363.6 ps
+     - 333.2 ps
+   * - top scan ports in ``func``
+     - 20% of the period
+     - 181.8 ps
+     - 166.6 ps
+   * - crossings and reset inputs (``set_max_delay``)
+     - the period less both uncertainties (27 and 8 ps)
+     - 874 ps
+     - 798 ps
+   * - synthesis target into the partition's output registers
+     - the period less 450 ps (see `ECO margin`_)
+     - 459 ps
+     - 383 ps
+   * - ``in_*``, ``out_*``, ``reg_*``
+     - absolute
+     - 400, 410 ps, 2 ns
+     - 400, 410 ps, 2 ns
+
+The specification bounds ``set_max_delay`` by 0.9 ns at 1.1 GHz and 0.8 ns at 1.2 GHz. Release 1.2 wrote 900 ps for the
+crossings, which the faster grade would refuse. The partition's boundary budgets are fractions of the period, so
+closing at 833 ps leaves its pin-to-register paths 38 ps and its register-to-pin paths 46 ps more at 909 ps than its
+flop-to-flop paths gain, and ``clk_reg`` paths gain nothing. The 909 ps margins are therefore given as measured, not
+derived.
+
+Stage budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same arithmetic as in `Stage budget`_, at the slow corner with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arithmetic (ps)
+     - logic and wire (ps)
+   * - flop to flop
+     - (833 - 80 - 15 - 27) / 1.05
+     - 677
+   * - macro read data into P1
+     - (833 - 218 x 1.1 - 15 - 27) / 1.05
+     - 525
+   * - P0 address to six macros
+     - (833 - 80 - 50 x 1.1 - 27) / 1.05
+     - 639
+   * - a stream input to its register beside the pins
+     - 833 - 410 - 15 - 27
+     - 381
+   * - a stream output from its register
+     - 833 - 410 - 80 - 27
+     - 316
+
+The merge loop (P2) keeps one cycle. A set still reaches its macro write by edge 8 of the nine that the pipeline
+allows, so at most one more stage would fit in the transport, and none was needed.
+
+Release 1.2 timed at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any layout at 833 ps we timed release 1.2's routed layouts with the 833 ps constraints (run record
+``2026-12-26-grade-1200``). The sign-off's timing read -46.1 ps at the partition (536 of 7,363 endpoints) and -62.2 ps
+at the top (249 of 13,885), and the top's minimum-period check on the partition's view failed by 51.8 ps. By class,
+from the router's timer on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - endpoints
+     - worst (ps)
+     - where the fix goes
+   * - partition
+     - P1 set to the P2 record and count (the merge loop's entry)
+     - 354
+     - -51.2
+     - synthesis and repair at 833 ps
+   * - partition
+     - P2 forward, blend and factor to the P3 record
+     - 126
+     - -43.4
+     - synthesis and repair at 833 ps
+   * - partition
+     - P1 count and record to the resolve sums
+     - 35
+     - -36.7
+     - synthesis and repair at 833 ps
+   * - partition
+     - register file read and tolerance shift into P1
+     - 29
+     - -37.0
+     - synthesis and repair at 833 ps
+   * - partition
+     - other P1 to P2 paths
+     - 32
+     - -18.7
+     - synthesis and repair at 833 ps
+   * - top
+     - ``in_valid`` and ``out_ready`` to clock-gate enables
+     - 2
+     - -70.7
+     - RTL (a gate for each output lane) and SLVT gates
+   * - top
+     - flops to clock-gate enables (partition root gates, FIFO entries)
+     - 10
+     - -57.9
+     - repair at 833 ps
+   * - top
+     - ``out_ready`` to the collection FIFO's state and credits
+     - 10
+     - -69.6
+     - repair at 833 ps
+   * - top
+     - register and settings fan-out to the partition pins
+     - 76
+     - -60.8
+     - repair at 833 ps
+   * - top
+     - intake, arbiter and crossbar transport
+     - 122
+     - -60.9
+     - repair at 833 ps
+   * - top
+     - collection FIFO read into the output register
+     - 41
+     - -59.5
+     - repair at 833 ps
+
+The partition's classes are all inside the merge and blend pipeline, with the register file read at -37 ps against its
+525 ps budget. Each stage was laid out at 909 ps with its slack past zero given back to power. We kept the RTL of the
+partition, synthesized and laid it out against 833 ps, and it closed at the first attempt with 25 ps at the slow
+corner. The merge loop (P2) stays one cycle.
+
+At the top, every class but one is transport or fan-out that repair at the new period closes. The exception is the
+gate of the output register. Its enable comes from ``out_ready`` within the cycle, and the tree builder hung the one
+gate over 256 flops about 290 ps ahead of them, so ``out_ready`` had its 410 ps input delay and the gate's 64 ps setup
+in about 100 ps. A gate for each of the eight lanes, beside its 32 flops, is clocked about 120 ps later, and the gates
+enabled by ``in_valid`` and ``out_ready`` take the SLVT cell, whose setup is about 20 ps shorter. The first top at
+833 ps missed by 39.3 ps after its ECO rounds with the one gate, and met with the lane gates.
+
 Clocks, resets and modes
 ------------------------
 
