@@ -25,13 +25,20 @@ eco-src: $(ECO_SRC)/design.json
 # stage binds the change's gates to spare cells and routes their nets, then
 # extracts and reports as the base's final stage does. The top's stage moves
 # the revision bits between their tie cells, and the base's final stage then
-# writes the top's database against the revised partition's views.
+# writes the top's database against the partition's views.
 ECO_PART = $(ECO)/fmu_part
 ECO_TOP  = $(ECO)/fmu
 ECO_CHANGE_fmu_part ?=
 ECO_CHANGE_fmu      ?= eco/fmu_revision.tcl
+
+# PARTITION OF THE TOP
+# A revision without a partition change keeps the base's partition, so the
+# top's stages, GDS and checks then read the base's views, GDS and netlist.
+ECO_TOP_PART            = $(if $(strip $(ECO_CHANGE_fmu_part)),$(ECO_PART),$(PART))
+ECO_TOP_PART_VIEW_FILES = $(ECO_TOP_PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_PART)/views/fmu_part_$(corner).lib)
+
 ECO_ENV_fmu_part = ECO_BASE=$(PART) ECO_OUT=$(ECO_PART) STAGE_DIR=$(ECO_PART) ECO_CHANGE=$(ECO_CHANGE_fmu_part)
-ECO_ENV_fmu      = ECO_BASE=$(TOP) STAGE_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_PART)/views ECO_CHANGE=$(ECO_CHANGE_fmu) \
+ECO_ENV_fmu      = ECO_BASE=$(TOP) STAGE_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_TOP_PART)/views ECO_CHANGE=$(ECO_CHANGE_fmu) \
   ECO_RTL=$(ECO_SRC)/rtl PNR_HOOKS=$(PNR_HOOKS_fmu)
 
 .PHONY: eco-part eco-top gds-part-eco gds-top-eco views-part-eco views-top-eco
@@ -73,7 +80,7 @@ gds-part-eco: $(ECO_PART)/final/fmu_part.gds
 views-part-eco: $(ECO_PART_VIEW_FILES)
 
 $(ECO_TOP)/eco/eco.stamp: flow/fmu/metal_eco.tcl flow/eco/change.tcl $(TOP_SCRIPTS) flow/fmu/routing.tcl flow/eco.mk $(ECO_CHANGE_fmu) \
-    $(TOP)/final/final.odb $(ECO_PART_VIEW_FILES) $(ECO_SRC).stamp $(TOP_SDCS) FORCE
+    $(TOP)/final/final.odb $(ECO_TOP_PART_VIEW_FILES) $(ECO_SRC).stamp $(TOP_SDCS) FORCE
 	$(stamp)
 
 $(ECO_TOP)/eco/eco.odb: $(ECO_TOP)/eco/eco.stamp $(ECO_SRC)/design.json
@@ -81,7 +88,7 @@ $(ECO_TOP)/eco/eco.odb: $(ECO_TOP)/eco/eco.stamp $(ECO_SRC)/design.json
 	@$(BACKEND_ENV) $(ECO_ENV_fmu) $(PNR) flow/fmu/metal_eco.tcl > $(ECO_TOP)/eco/metal_eco.log 2>&1 || \
 	  { grep -v '^read ' $(ECO_TOP)/eco/metal_eco.log | tail -20; exit 1; }
 
-$(ECO_TOP)/final/final.stamp: flow/fmu/finish.tcl $(TOP_SCRIPTS) $(ECO_PART_VIEW_FILES) $(ECO_TOP)/eco/eco.odb $(TOP_SDCS) FORCE
+$(ECO_TOP)/final/final.stamp: flow/fmu/finish.tcl $(TOP_SCRIPTS) $(ECO_TOP_PART_VIEW_FILES) $(ECO_TOP)/eco/eco.odb $(TOP_SDCS) FORCE
 	$(stamp)
 
 $(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/final.stamp
@@ -91,16 +98,16 @@ $(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/final.stamp
 
 $(ECO_TOP)/final/final.def $(ECO_TOP)/final/final.v $(ECO_TOP)/final/fmu.spef: $(ECO_TOP)/final/final.odb
 
-ECO_TOP_LEFS = $(filter-out %/fakeregfile_128x64.lef,$(PART_LEFS)) $(abspath $(ECO_PART)/views/fmu_part.lef)
+ECO_TOP_LEFS = $(filter-out %/fakeregfile_128x64.lef,$(PART_LEFS)) $(abspath $(ECO_TOP_PART)/views/fmu_part.lef)
 
-$(ECO_TOP)/final/fmu.gds: $(ECO_TOP)/final/final.odb $(ECO_PART)/final/fmu_part.gds flow/common/stream_gds.py
+$(ECO_TOP)/final/fmu.gds: $(ECO_TOP)/final/final.odb $(ECO_TOP_PART)/final/fmu_part.gds flow/common/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --def $(ECO_TOP)/final/final.def --top fmu --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  --lef $(ECO_TOP_LEFS) --gds $(PART_GDS_INPUTS) $(ECO_PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --lef $(ECO_TOP_LEFS) --gds $(PART_GDS_INPUTS) $(ECO_TOP_PART)/final/fmu_part.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(ECO_TOP)/final/stream_gds.log 2>&1 || { tail -20 $(ECO_TOP)/final/stream_gds.log; exit 1; }
 	@tail -3 $(ECO_TOP)/final/stream_gds.log
 
 define eco_top_view
-$(ECO_TOP)/views/fmu_$(1).lib: $(ECO_TOP)/final/final.odb flow/fmu/views.tcl $(TOP_SCRIPTS) $(ECO_PART_VIEW_FILES) $(TOP_SDCS)
+$(ECO_TOP)/views/fmu_$(1).lib: $(ECO_TOP)/final/final.odb flow/fmu/views.tcl $(TOP_SCRIPTS) $(ECO_TOP_PART_VIEW_FILES) $(TOP_SDCS)
 	@mkdir -p $$(@D)
 	@echo "fmu: revision views, $(1)"
 	@$(BACKEND_ENV) $(ECO_ENV_fmu) VIEW_CORNER=$(1) $$(PNR) flow/fmu/views.tcl > $(ECO_TOP)/views/views_$(1).log 2>&1 || \
