@@ -11,7 +11,7 @@ ECO_CHECK_STEPS ?= check-own check-scan check-scan-bad check-power check-power-b
 # Read while the shared makefiles are parsed, so given on the command line.
 ECO_CHECK_VARS = ECO_CHECKS=yes CHECKS=$(ECO_CHECKS_DIR) BENCH_DESIGN=$(ECO_SRC)/design.json \
   FLAT_TOP_NETLIST=$(ECO_TOP)/final/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final/fmu.spef \
-  FLAT_PART_NETLIST=$(ECO_PART)/final/final.v FLAT_PART_SPEF=$(ECO_PART)/final/fmu_part.spef
+  FLAT_PART_NETLIST=$(ECO_TOP_PART)/final/final.v FLAT_PART_SPEF=$(ECO_TOP_PART)/final/fmu_part.spef
 
 checks-eco: eco-src
 	@mkdir -p $(ECO_CHECKS_DIR)
@@ -31,19 +31,19 @@ checks-eco: eco-src
 ifeq ($(ECO_CHECKS),yes)
 
 # NETLISTS AND PARASITICS
-SLVT_PART_NETLIST   = $(ECO_PART)/final/final.v
+SLVT_PART_NETLIST   = $(ECO_TOP_PART)/final/final.v
 SLVT_TOP_NETLIST    = $(ECO_TOP)/final/final.v
-NETSIM_PART_NETLIST = $(ECO_PART)/final/final.v
+NETSIM_PART_NETLIST = $(ECO_TOP_PART)/final/final.v
 NETSIM_TOP_NETLIST  = $(ECO_TOP)/final/final.v
-PART_FINAL          = $(ECO_PART)/final/final.v
-PART_SPEF           = $(ECO_PART)/final/fmu_part.spef
+PART_FINAL          = $(ECO_TOP_PART)/final/final.v
+PART_SPEF           = $(ECO_TOP_PART)/final/fmu_part.spef
 TOP_FINAL           = $(ECO_TOP)/final/final.v
 TOP_SPEF            = $(ECO_TOP)/final/fmu.spef
-REPORT_PART_NETLIST = $(ECO_PART)/final/final.v
+REPORT_PART_NETLIST = $(ECO_TOP_PART)/final/final.v
 REPORT_TOP_NETLIST  = $(ECO_TOP)/final/final.v
-REPORT_PART_SPEF    = $(ECO_PART)/final/fmu_part.spef
+REPORT_PART_SPEF    = $(ECO_TOP_PART)/final/fmu_part.spef
 REPORT_TOP_SPEF     = $(ECO_TOP)/final/fmu.spef
-REGFILE_LAYOUT      = $(ECO_PART)/final
+REGFILE_LAYOUT      = $(ECO_TOP_PART)/final
 MODEL_VIEWS         = $(ECO_TOP)/views
 
 # WORK FOLDERS
@@ -100,7 +100,7 @@ POWER_REPORT_RUN = python3 -c "$$ECO_BENCH_PYTHON" power_report "$(ECO_POWER_BEN
 # The report compares against LEVEL/report.json under one folder, so the revision's runs are
 # linked there under the base's level names. A missing run fails the step after the report.
 REPORT_SIGNOFF      = $(ECO_CHECKS_DIR)/signoff
-ECO_SIGNOFF_fmu_part = $(BUILD)/signoff/fmu_part_eco
+ECO_SIGNOFF_fmu_part = $(BUILD)/signoff/$(if $(strip $(ECO_CHANGE_fmu_part)),fmu_part_eco,fmu_part)
 ECO_SIGNOFF_fmu      = $(BUILD)/signoff/fmu_eco
 
 $(REPORT_SIGNOFF)/links:
@@ -124,8 +124,10 @@ endif
 # MASKS
 # Each level's revision GDS against the base's, layer by layer, flattened from the top cell. A
 # metal revision may change the metal and via layers from M1 up, and every other layer must be
-# equal. The case adds a gate shape to the revised partition in memory, which must be rejected.
+# equal. The case adds a gate shape to the top's partition in memory, which must be rejected.
+# A revision without a partition change is compared at the top alone, which holds the partition.
 ECO_MASK_METAL ?= 19 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
+ECO_MASK_LEVELS = $(if $(strip $(ECO_CHANGE_fmu_part)),fmu_part) fmu
 ECO_MASKS_DIR   = $(ECO_CHECKS_DIR)/masks
 ECO_MASK_CASE   = $(CASES)/eco_masks_gate_shape.txt
 ECO_MASK_REJECT = fmu_part masks: FAIL: layers outside the metal revision differ: 7/0 (Gate drawing)
@@ -135,14 +137,14 @@ gds_xor = $(KLAYOUT_PYTHON) scripts/gds_xor.py --names $(PLATFORM)/KLayout/asap7
 
 eco-masks:
 	@mkdir -p $(ECO_MASKS_DIR)
-	@if $(gds_xor) --level fmu_part --base $(PART)/final/fmu_part.gds --revision $(ECO_PART)/final/fmu_part.gds \
+	@if $(gds_xor) --level fmu_part --base $(PART)/final/fmu_part.gds --revision $(ECO_TOP_PART)/final/fmu_part.gds \
 	  --case $(ECO_MASK_CASE) > $(ECO_MASKS_DIR)/case.log 2>&1; then \
 	  echo "the mask check passed $(ECO_MASK_CASE), see $(ECO_MASKS_DIR)/case.log"; exit 1; \
 	elif grep -qxF '$(ECO_MASK_REJECT)' $(ECO_MASKS_DIR)/case.log; then \
 	  echo "the mask check rejects $(ECO_MASK_CASE): 7/0 differs"; \
 	else echo "the mask check failed $(ECO_MASK_CASE) without its fault, see $(ECO_MASKS_DIR)/case.log"; exit 1; fi
 	@failed=0; \
-	for level in fmu_part fmu; do \
+	for level in $(ECO_MASK_LEVELS); do \
 	  $(gds_xor) --level $$level --base $(BUILD)/$$level/final/$$level.gds --revision $(ECO)/$$level/final/$$level.gds \
 	    > $(ECO_MASKS_DIR)/$$level.log 2>&1 || failed=1; \
 	  cat $(ECO_MASKS_DIR)/$$level.log; \

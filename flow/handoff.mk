@@ -10,8 +10,8 @@
 HANDOFF_REVISION ?= base
 ifeq ($(HANDOFF_REVISION),eco)
 HANDOFF_TOP     = $(ECO_TOP)
-HANDOFF_PART    = $(ECO_PART)
-HANDOFF_LAYOUTS = gds-part-eco views-part-eco gds-top-eco views-top-eco
+HANDOFF_PART    = $(ECO_TOP_PART)
+HANDOFF_LAYOUTS = $(if $(strip $(ECO_CHANGE_fmu_part)),gds-part-eco views-part-eco,gds-part views-part) gds-top-eco views-top-eco
 HANDOFF_DIR    ?= $(BUILD)/handoff-eco
 HANDOFF_WORK   ?= $(CHECKS)/handoff-eco
 else
