@@ -931,7 +931,9 @@ ECO stage
 Each level's revision is a script on the base's final database, written under its own build folder. The partition's
 stage reads a change list (gates by kind, their pins on register outputs, on the D nets before the change, or on new
 nets), binds each gate to a spare as above, connects it, and moves the changed register pins. The top's stage reads the
-revision value from the patched wrapper and moves each changed bit to the other cell of its pair. Both stages destroy
+revision value from the patched wrapper and moves each changed bit to the other cell of its pair. A revision of the top
+alone has no partition change list, and keeps the base's partition: the top's stages, the revision's checks and its
+hand-off then read the base partition's views, GDS and netlist, and the mask XOR runs at the top. Both stages destroy
 the wires of every net whose pins changed, route those nets again by an incremental global route and the detailed
 router, and leave every other wire, every cell place and size and the clock tree as they were. Timing that a change
 costs is repaired with further spares and wires only. The sign-off's frozen check holds ports, placement, base layers,
