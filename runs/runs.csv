@@ -50,3 +50,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-26-release-1.2-part-eco-r,2026-12-26,03a4b52,fmu_part,metal revision release run,29.6,0,7.4,0,0,3242,22972,2026-12-26-release-1.2.rst
 2026-12-26-release-1.2-top-eco-r,2026-12-26,03a4b52,fmu,metal revision release run,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst
 2026-12-26-part-views,2026-12-26,ce05991,fmu_part,timing views and check-part-views on release 1.2's layouts,24.8,0,7.2,,,,,2026-12-26-part-views.rst
+2026-12-26-revision-trial-top,2026-12-26,381a99c,fmu,top-only metal revision trial (frozen equiv rtl),6.8,0,9.7,,0,,,2026-12-26-revision-trial.rst
