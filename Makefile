@@ -10,8 +10,9 @@ export BUILD THREADS PLATFORM
 # SPEED GRADE
 # One layout is built and signed off at two speed grades, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 # The constraints read the core period from CORE_PERIOD_PS. Synthesis and layout are built against
-# the faster grade; a run of the sign-off command sets the period of its own configuration, and an
-# own check made at the other grade sets it on its own command line.
+# the faster grade, and a run of the sign-off command sets the period of its own configuration.
+# The own checks run at 1.1 GHz unless CORE_PERIOD_PS is given on their command line
+# (checks/grades.mk).
 LAYOUT_PERIOD_PS ?= 833
 CORE_PERIOD_PS   ?= $(LAYOUT_PERIOD_PS)
 export CORE_PERIOD_PS
@@ -35,6 +36,7 @@ include flow/eco.mk
 include tools/eco.mk
 include tools/mutant_tests_eco.mk
 include flow/eco_checks.mk
+include checks/grades.mk
 
 # FUNCTION
 # The sign-off command's lock, design, bench, coverage and mutant checks on the RTL, one level at a time.

@@ -20,7 +20,8 @@ check-slvt:
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner, since loading several corners mixes their clock latencies.
-# Each session runs once a make call, and the two checks read its log.
+# Each session runs once a make call, and the two checks read its log. The sessions time the grade
+# of CHECK_PERIOD_PS, never the period that the layout was built against.
 FLAT_TOP_NETLIST  ?= $(BUILD)/fmu/final/final.v
 FLAT_TOP_SPEF     ?= $(BUILD)/fmu/final/fmu.spef
 FLAT_PART_NETLIST ?= $(BUILD)/fmu_part/final/final.v
@@ -35,8 +36,8 @@ corner_code_typical = TT
 define flat_session
 $(CHECKS)/flat/$(1)_$(2).log: checks-always
 	@mkdir -p $$(@D)
-	@echo "flat timing: $(1) at $(2)"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" FLAT_OUT=$$(@D) FLAT_TOP=fmu FLAT_PART_MODULE=fmu_part FLAT_PARTITIONS=8 \
+	@echo "flat timing: $(1) at $(2), core period $$(CHECK_PERIOD_PS) ps"
+	@CORE_PERIOD_PS=$$(CHECK_PERIOD_PS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" FLAT_OUT=$$(@D) FLAT_TOP=fmu FLAT_PART_MODULE=fmu_part FLAT_PARTITIONS=8 \
 	  FLAT_LIBS="$$(call corner_libs,$$(corner_code_$(2)))" FLAT_MACRO_LIB=$(FLAT_MACRO_LIB) FLAT_SDC=constraints/fmu/$(1).sdc \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$@ 2>&1; \
@@ -79,7 +80,7 @@ TIMING_SESSIONS = func_slow func_fast shift_slow shift_fast
 SKEW_SESSIONS   = func_slow func_typical func_fast
 
 check-flat-timing: $(CHECKS)/cases/flat_case.log $(foreach session,$(TIMING_SESSIONS),$(CHECKS)/flat/$(session).log)
-	$(call flat_verdict,setup slack,$(filter $(CHECKS)/flat/%,$^),^(func|shift) +[a-z]+ +(setup|hold|recovery|removal|gating) )
+	$(call flat_verdict,setup slack,$(filter $(CHECKS)/flat/%,$^),^(func|shift) +[a-z]+ +(setup|hold|recovery|removal|gating) |^clock clk_core )
 
 check-skew: $(CHECKS)/cases/flat_case.log $(foreach session,$(SKEW_SESSIONS),$(CHECKS)/flat/$(session).log)
 	$(call flat_verdict,flat skew,$(filter $(CHECKS)/flat/%,$^),^func +[a-z]+ +skew )

@@ -2,15 +2,16 @@
 
 # REGISTER FILE SLACK
 # The worst setup and hold paths launched at and captured by the register files, at the slow
-# corner with the partition's functional constraints. REGFILE_LAYOUT may name a layout in
-# another build folder, so that it is read without writing there.
+# corner with the partition's functional constraints at the core period of CHECK_PERIOD_PS.
+# REGFILE_LAYOUT may name a layout in another build folder, so that it is read without writing
+# there.
 REGFILE_LAYOUT ?= $(BUILD)/fmu_part/final
 REGFILE_SDC    ?= constraints/fmu_part/func.sdc
 REGFILE_WORK    = $(CHECKS)/regfile_slack
 REGFILE_CASE    = $(CASES)/regfile_slack_unclocked.sdc
 
 # $(1) constraints, $(2) summary
-regfile_slack_run = REGFILE_CORNER=slow REGFILE_LIBS="$(call corner_libs,SS)" REGFILE_MACRO_LIB=$(MACRO_LIBS) \
+regfile_slack_run = CORE_PERIOD_PS=$(CHECK_PERIOD_PS) REGFILE_CORNER=slow REGFILE_LIBS="$(call corner_libs,SS)" REGFILE_MACRO_LIB=$(MACRO_LIBS) \
   REGFILE_ODB=$(REGFILE_LAYOUT)/final.odb REGFILE_SPEF=$(REGFILE_LAYOUT)/fmu_part.spef REGFILE_SDC=$(1) REGFILE_OUT=$(2) \
   $(PNR) scripts/regfile_slack.tcl > $(2).log 2>&1
 

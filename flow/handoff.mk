@@ -172,7 +172,7 @@ define model_session
 $(MODEL_WORK)/flat_$(1).txt: checks-always | $(if $(2),$(MODEL_WORK)/flat_$(2).txt)
 	@mkdir -p $$(@D)
 	@echo "model check: flat timing at $(1)"
-	@MODEL_CORNER=$(1) MODEL_FIGURES=$$@ MODEL_LIBS="$$(call corner_libs,$$(corner_code_$(1)))" MODEL_MACRO_LIB=$(FLAT_MACRO_LIB) \
+	@CORE_PERIOD_PS=$$(CHECK_PERIOD_PS) MODEL_CORNER=$(1) MODEL_FIGURES=$$@ MODEL_LIBS="$$(call corner_libs,$$(corner_code_$(1)))" MODEL_MACRO_LIB=$(FLAT_MACRO_LIB) \
 	  MODEL_SDC=constraints/fmu/func.sdc MODEL_TOP=fmu MODEL_PART_MODULE=fmu_part MODEL_PARTITIONS=8 \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/model_check.tcl > $(MODEL_WORK)/flat_$(1).log 2>&1 || \

@@ -97,6 +97,11 @@ if {[llength $macros] > 0} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro_master]
   set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set row [format {clock %-8s period %7.1f} $clock [get_property [get_clocks $clock] period]]
+  puts $report $row
+  puts $row
+}
 
 puts "constraints read after [expr {[clock seconds] - $start}] s"
 
