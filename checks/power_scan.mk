@@ -42,7 +42,8 @@ check-scan-bad:
 	  test $$status -ne 0 && grep -q "CHAIN 3 .* FAIL" $(SCAN_DIR)/open_chain.log
 
 # POWER RATIOS
-# The top's own nets take wire estimates from its placement until its routed parasitics exist.
+# At the grade of CHECK_PERIOD_PS, since leakage does not scale with the clock and the ratios move
+# with it. The top's own nets take wire estimates from its placement until its routed parasitics exist.
 # The layout's outputs are read as they stand and never made from here.
 TOP_POWER_SPEF = $(or $(TOP_SPEF),$(POWER_DIR)/fmu_estimate.spef)
 POWER_RATIOS_RUN ?= python3 scripts/power_ratios.py
@@ -55,7 +56,7 @@ check-power:
 	  || { tail -20 $(POWER_DIR)/estimate.log; echo "power ratios: FAIL: the top's wire estimate failed"; exit 1; })
 	$(POWER_RATIOS_RUN) --work $(POWER_DIR) --top-netlist $(TOP_FINAL) --part-netlist $(PART_FINAL) \
 	  --part-spef $(PART_SPEF) --top-spef $(TOP_POWER_SPEF) --pnr "$(PNR)" --verilator $(VERILATOR) \
-	  --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
+	  --threads $(THREADS) --timeout $(CHECK_TIMEOUT) --period-ps $(CHECK_PERIOD_PS)
 
 # Reports in which idle load takes too large a share, and one with a line that cannot be read, must fail.
 check-power-bad:

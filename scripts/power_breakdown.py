@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import CheckError  # noqa: E402
-from power_ratios import run_logged, vcd_step_ns  # noqa: E402
+from power_ratios import grade_environment, run_logged, vcd_step_ns  # noqa: E402
 
 COPY = re.compile(r"^g_part\[([0-9])\]\.u_part/(.*)$")
 ANONYMOUS = re.compile(r"^(_[0-9]+_|hold[0-9]+|rebuffer[0-9]+|load_slew[0-9]+|split[0-9]+|wire[0-9]+|"
@@ -419,7 +419,7 @@ def sessions(args):
         table = os.path.join(args.tables, f"workload.{corner}.tsv")
         if os.path.exists(table):
             os.remove(table)
-        env = dict(os.environ)
+        env = grade_environment(args)
         env.update({
             "POWER_CORNER": corner,
             "POWER_TOP_NETLIST": args.top_netlist,
@@ -456,13 +456,14 @@ def main():
     parser.add_argument("--script", default="scripts/power_breakdown.tcl")
     parser.add_argument("--pnr", help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--period-ps", type=int, help="core period of the speed grade, for the sessions' constraints")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM", ""))
     parser.add_argument("--title", default="")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if not (args.typical and args.slow):
-            for name in ("work", "tables", "part_spef", "top_spef", "pnr"):
+            for name in ("work", "tables", "part_spef", "top_spef", "pnr", "period_ps"):
                 if not getattr(args, name):
                     raise CheckError(f"--{name.replace('_', '-')} is needed to run the sessions")
             sessions(args)

@@ -13,7 +13,6 @@ from scan_shift import CheckError, write_cell_models  # noqa: E402
 RUNS = ["workload", "idle", "quarter"]
 LIMITS = {"idle": 0.15, "quarter": 0.40}
 MIN_ANNOTATED = 0.95
-CORE_PERIOD_NS = 0.909
 BENCH_FILES = ["rtl/fmu_pkg.sv", "model/fmu_model_pkg.sv", "tb/fmu_model_cases_pkg.sv",
                "tb/fmu_stimulus_pkg.sv", "tb/fmu_tb.sv"]
 
@@ -28,6 +27,17 @@ WRAPPER = """module power_top;
   end
 endmodule
 """
+
+
+def period_ns(args):
+    return args.period_ps / 1000
+
+
+def grade_environment(args):
+    """The environment of a timer session, with the core period of the grade under check."""
+    env = dict(os.environ)
+    env["CORE_PERIOD_PS"] = str(args.period_ps)
+    return env
 
 
 def run_logged(command, log, timeout, what, env=None):
@@ -82,7 +92,7 @@ def build_bench(args):
 def simulate(args, run):
     log = os.path.join(args.work, f"{run}.sim.log")
     vcd = os.path.join(args.work, f"{run}.vcd")
-    status = run_logged([os.path.join(args.work, "obj", "bench"), f"+test={run}", f"+period_ns={CORE_PERIOD_NS}",
+    status = run_logged([os.path.join(args.work, "obj", "bench"), f"+test={run}", f"+period_ns={period_ns(args)}",
                          f"+vcd={vcd}", "+verilator+rand+reset+2"], log, args.timeout, f"the {run} run")
     figures = {}
     verdict = None
@@ -98,7 +108,7 @@ def simulate(args, run):
         raise CheckError(f"the {run} run printed no measurement window, see {log}")
     start = figures["window_start_ns"]
     end = figures["window_end_ns"]
-    if end - start < 100 * CORE_PERIOD_NS:
+    if end - start < 100 * period_ns(args):
         raise CheckError(f"the {run} window from {start} to {end} ns is under 100 cycles")
     return vcd, start, end
 
@@ -123,7 +133,7 @@ def vcd_step_ns(path):
 def analyze(args, run, vcd, start, end):
     report = os.path.join(args.work, f"{run}.power.rpt")
     step = vcd_step_ns(vcd)
-    env = dict(os.environ)
+    env = grade_environment(args)
     env.update({
         "POWER_STEP": "power",
         "POWER_TOP_NETLIST": args.top_netlist,
@@ -212,20 +222,21 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--period-ps", type=int, help="core period of the speed grade, for the runs and the sessions")
     args = parser.parse_args()
 
     try:
         if args.reports:
             reports = {run: os.path.join(args.reports, f"{run}.power.rpt") for run in RUNS}
         else:
-            for name in ("top_netlist", "part_netlist", "part_spef", "top_spef", "pnr"):
+            for name in ("top_netlist", "part_netlist", "part_spef", "top_spef", "pnr", "period_ps"):
                 if not getattr(args, name):
                     raise CheckError(f"--{name.replace('_', '-')} is needed to simulate")
             for path in (args.top_netlist, args.part_netlist, args.part_spef, args.top_spef, args.sdc, args.script):
                 if not os.path.isfile(path):
                     raise CheckError(f"no file {path}")
             os.makedirs(args.work, exist_ok=True)
-            print(f"netlists {args.top_netlist} and {args.part_netlist}")
+            print(f"netlists {args.top_netlist} and {args.part_netlist}, core period {args.period_ps} ps")
             build_bench(args)
             reports = {}
             for run in RUNS:

@@ -14,7 +14,7 @@ import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import CheckError  # noqa: E402
-from power_ratios import CORE_PERIOD_NS, build_bench, run_logged, simulate, vcd_step_ns  # noqa: E402
+from power_ratios import build_bench, grade_environment, period_ns, run_logged, simulate, vcd_step_ns  # noqa: E402
 
 LOADS = ["idle", "quarter", "workload"]
 WHOLE_RUN = "workload_run"
@@ -29,7 +29,7 @@ ROW_NAMES = {"standard_cells": "standard cells", "clock_tree": "clock tree", "re
 MACRO = "fakeregfile_128x64"
 MIN_ANNOTATED = 0.95
 CORNER_CODES = {"typical": "TT", "slow": "SS", "fast": "FF", "TT": "TT", "SS": "SS", "FF": "FF"}
-SIGNOFF_LEVELS = {"fmu_part": "signoff/fmu_part.toml", "fmu": "signoff/fmu.toml"}
+SIGNOFF_LEVELS = ["fmu_part", "fmu"]
 
 
 # SIGN-OFF SETTINGS
@@ -54,10 +54,10 @@ def read_config(path, seen=None):
     return power
 
 
-def signoff_settings():
+def signoff_settings(signoff):
     corners = {}
     macro_mw = None
-    for level, path in SIGNOFF_LEVELS.items():
+    for level, (path, _) in signoff.items():
         power = read_config(path)
         name = power.get("corner", "typical")
         if name not in CORNER_CODES:
@@ -104,7 +104,7 @@ def session(args, run, corner, voltage, vcd, start, end):
     if not os.path.isfile(vcd):
         raise CheckError(f"the {run} run left no dump {vcd}")
     step = vcd_step_ns(vcd)
-    env = dict(os.environ)
+    env = grade_environment(args)
     env.update({
         "POWER_CORNER": corner,
         "POWER_RUN": run,
@@ -244,14 +244,14 @@ def levels_of(view, copy):
     return next(levels for name, instance, levels in level_views() if (name, instance) == (view, copy))
 
 
-def cycles(window):
-    return (window[1] - window[0]) / CORE_PERIOD_NS
+def cycles(window, period):
+    return (window[1] - window[0]) / period
 
 
 # SIGN-OFF FIGURES
 
 def signoff_figures(folder, level):
-    path = os.path.join(folder, level, "report.json")
+    path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         return None
     try:
@@ -270,7 +270,7 @@ def signoff_figures(folder, level):
     figures["corner"] = found.group(1) if found else "not stated"
     figures["status"] = report["checks"]["power"].get("status", "not stated")
     figures["notes"] = report["checks"]["power"].get("notes", [])
-    instances = os.path.join(folder, level, "power", "instances.tsv")
+    instances = os.path.join(folder, "power", "instances.tsv")
     if level == "fmu_part" and os.path.isfile(instances):
         macros = [float(line.split("\t")[5]) for line in open(instances) if line.split("\t")[1:2] == [MACRO]]
         figures["macro_liberty_mw"] = sum(macros) * 1e3
@@ -295,7 +295,7 @@ def mw(value, marked):
     return f"{value:9.3f}{'*' if marked else ' '}"
 
 
-def write_level(path, title, view, copy, tables, corners, runs, lines_after):
+def write_level(path, title, view, copy, tables, corners, runs, lines_after, period):
     with open(path, "w") as out:
         out.write(f"{title}\n\n")
         out.write(f"{'corner':7s} {'load':9s} {'window ns':>14s} {'cycles':>6s}  {'row':17s}"
@@ -305,7 +305,7 @@ def write_level(path, title, view, copy, tables, corners, runs, lines_after):
                 table = tables[(load, corner)]
                 rows = runs[(load, corner)][(view, copy)]
                 window = table["window"]
-                lead = f"{corner:7s} {load:9s} {window[0]:6.1f}-{window[1]:6.1f} {cycles(window):6.0f}  "
+                lead = f"{corner:7s} {load:9s} {window[0]:6.1f}-{window[1]:6.1f} {cycles(window, period):6.0f}  "
                 for row in list(ROWS) + ["total", "total_macro_mw"]:
                     if row == "total_macro_mw" and view == "fmu":
                         continue
@@ -340,7 +340,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
                                     + [" ".join(marked) or "no"])
 
     # COMMON NOTES
-    signoff = {level: signoff_figures(args.signoff, level) for level in SIGNOFF_LEVELS}
+    signoff = {level: signoff_figures(folder, level) for level, (_, folder) in args.signoff_runs.items()}
     signoff_said = {level: figures["corner"] for level, figures in signoff.items() if figures}
     conditions = {corner: corner_conditions(args.platform, corner) for corner in corners}
     corner_lines = []
@@ -348,7 +348,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
         setting = "sets power.corner" if name != "typical" else "sets no power.corner, so the default holds"
         said = signoff_said.get(level)
         corner_lines.append(f"The sign-off's power check of {level} runs at the {name} corner ({code}): "
-                            f"{SIGNOFF_LEVELS[level]} with its includes {setting}"
+                            f"{args.signoff_runs[level][0]} with its includes {setting}"
                             + (f", and its last run reports corner {said}." if said else "."))
     if set(code for _, code in signoff_corners.values()) == {"TT"}:
         corner_lines.append("That is the typical corner, so one set of figures below serves both.")
@@ -359,7 +359,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
     common = corner_lines + [
         "",
         "Activity comes from the bench's runs on the final netlists (register files as their model), dumped over",
-        "the whole design. Each run counts only the window that the bench prints, at 0.909 ns a cycle: from the first",
+        f"the whole design. Each run counts only the window that the bench prints, at {period_ns(args):.3f} ns a cycle: from the first",
         "to the last accepted beat of its 400 (workload, quarter), or 400 cycles without traffic (idle). Every copy",
         "of the partition takes its own activity from the dump, with its routed parasitics read under its own",
         "instance, and none is scaled from another.",
@@ -381,7 +381,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
     ours_whole = runs[(WHOLE_RUN, corner)] if whole else None
     wires = {}
     for level, spef in (("fmu_part", args.part_spef), ("fmu", args.top_spef)):
-        theirs = os.path.join(args.signoff, level, "parasitics", f"{corner}.spef")
+        theirs = os.path.join(args.signoff_runs[level][1], "parasitics", f"{corner}.spef")
         wires[level] = (wire_pf(spef) if spef and os.path.isfile(spef) else None,
                         wire_pf(theirs) if os.path.isfile(theirs) else None)
 
@@ -393,7 +393,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
     def compare(level, view, copy):
         figures = signoff[level]
         if figures is None:
-            return [f"No sign-off power figures of {level} were found under {args.signoff}, so none is compared."]
+            return [f"No sign-off run of {level} was found in {args.signoff_runs[level][1]}, so none is compared."]
         window = window_run["window"]
         macros = macro_count(levels_of(view, copy))
         lines = [f"SIGN-OFF COMPARISON, workload at {corner}, mW (Liberty's figures, and the total with power.macro_mw)",
@@ -484,16 +484,33 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
     annotated = ", ".join(f"{load} {tables[(load, corner)]['annotated']:.1%}" for load in LOADS)
     pin_load = runs[("workload", corner)][("fmu_part", "g_part[0]")]["total"]["pin_load"]
     run_lines = [f"Pins with activity from the dump: {annotated}.", "", "Run times: " + timing]
-    write_level(os.path.join(args.out, "fmu_part.txt"), "FMU_PART POWER, COPY g_part[0], mW", "fmu_part",
+
+    # FULL-LOAD AIM
+    full = runs[("workload", "TT")][("block", "fmu")]
+    cells = full["standard_cells"]["values"][3]
+    clock = full["clock_tree"]["values"][3]
+    aim_lines = [f"FULL-LOAD AIM at {args.clock_mhz:g} MHz: {aim_mw(args):.1f} mW for the standard cells and clock tree "
+                 f"of the block at TT ({args.cycle_energy_pj:g} pJ a cycle).",
+                 f"The workload window has {cells + clock:.3f} mW ({cells:.3f} standard cells, {clock:.3f} clock tree)."]
+
+    grade = f"{args.period_ps} ps"
+    write_level(os.path.join(args.out, "fmu_part.txt"), f"FMU_PART POWER AT {grade}, COPY g_part[0], mW", "fmu_part",
                 "g_part[0]", tables, corners, runs, common + [
                     "", f"Switching power into register file pins, in the rows above: {pin_load:.3f} mW at full load.",
                     "", f"Totals of the eight copies at {corner}, g_part[0] to g_part[7]:"] + spread + [""]
-                + compare("fmu_part", "fmu_part", "g_part[0]") + [""] + run_lines)
-    write_level(os.path.join(args.out, "fmu.txt"), "FMU POWER, TOP CELLS WITHOUT THE PARTITIONS, mW", "fmu", "top",
-                tables, corners, runs, common + [""] + run_lines)
-    write_level(os.path.join(args.out, "block.txt"), "FMU BLOCK POWER, TOP AND EIGHT PARTITIONS, mW", "block", "fmu",
-                tables, corners, runs, common + [""] + compare("fmu", "block", "fmu") + [""] + run_lines)
-    return runs
+                + compare("fmu_part", "fmu_part", "g_part[0]") + [""] + run_lines, period_ns(args))
+    write_level(os.path.join(args.out, "fmu.txt"), f"FMU POWER AT {grade}, TOP CELLS WITHOUT THE PARTITIONS, mW", "fmu",
+                "top", tables, corners, runs, common + [""] + run_lines, period_ns(args))
+    write_level(os.path.join(args.out, "block.txt"), f"FMU BLOCK POWER AT {grade}, TOP AND EIGHT PARTITIONS, mW", "block",
+                "fmu", tables, corners, runs, aim_lines + [""] + common + [""] + compare("fmu", "block", "fmu") + [""]
+                + run_lines, period_ns(args))
+    missing = [folder for level, (_, folder) in args.signoff_runs.items() if signoff[level] is None]
+    return runs, cells + clock, missing
+
+
+def aim_mw(args):
+    """The grade's full-load aim, one energy a cycle at the grade's clock, to the 0.1 mW of the specification."""
+    return round(args.cycle_energy_pj * args.clock_mhz / 1000, 1)
 
 
 def main():
@@ -508,7 +525,13 @@ def main():
     parser.add_argument("--sdc", default="constraints/fmu/func.sdc")
     parser.add_argument("--macro", default="models/fakeregfile_128x64.sv")
     parser.add_argument("--script", default="scripts/power_report.tcl")
-    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off's runs")
+    parser.add_argument("--signoff-run", nargs=2, action="append", default=[], metavar=("LEVEL", "NAME"),
+                        help="the sign-off configuration signoff/NAME.toml of a level, whose run is compared")
+    parser.add_argument("--period-ps", type=int, required=True, help="core period of the speed grade")
+    parser.add_argument("--clock-mhz", type=float, required=True, help="core clock of the speed grade")
+    parser.add_argument("--cycle-energy-pj", type=float, required=True,
+                        help="full-load energy a cycle of the standard cells and clock tree, for the aim")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM", ""))
     parser.add_argument("--pnr", help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--verilator", default="verilator")
@@ -517,7 +540,13 @@ def main():
     args = parser.parse_args()
 
     try:
-        signoff_corners, macro_mw = signoff_settings()
+        args.signoff_runs = {level: (f"signoff/{name}.toml", os.path.join(args.signoff, name))
+                             for level, name in args.signoff_run}
+        if sorted(args.signoff_runs) != sorted(SIGNOFF_LEVELS):
+            raise CheckError(f"--signoff-run must name one configuration for each of {', '.join(SIGNOFF_LEVELS)}")
+        if round(1e6 / args.clock_mhz) != args.period_ps:
+            raise CheckError(f"a core clock of {args.clock_mhz:g} MHz has no period of {args.period_ps} ps")
+        signoff_corners, macro_mw = signoff_settings(args.signoff_runs)
         corners = ["TT"] + sorted(set(code for _, code in signoff_corners.values()) - {"TT"})
         whole_corner = signoff_corners["fmu_part"][1]
         if not args.platform:
@@ -539,7 +568,8 @@ def main():
         else:
             if not args.pnr or not os.path.isfile(args.script) or not os.path.isfile(args.sdc):
                 raise CheckError("a power session needs --pnr, the script and the SDC")
-            print(f"netlists {args.top_netlist} and {args.part_netlist}; corners {' '.join(corners)}")
+            print(f"netlists {args.top_netlist} and {args.part_netlist}; corners {' '.join(corners)}; "
+                  f"core period {args.period_ps} ps")
             clock = time.time()
             build_bench(args)
             steps.append(f"bench build {(time.time() - clock) / 60:.1f} min")
@@ -548,7 +578,7 @@ def main():
                 clock = time.time()
                 vcd, start, end = simulate(args, run)
                 steps.append(f"{run} run {time.time() - clock:.0f} s")
-                print(f"{run:9s} window {start:.1f} to {end:.1f} ns, {(end - start) / CORE_PERIOD_NS:.0f} cycles")
+                print(f"{run:9s} window {start:.1f} to {end:.1f} ns, {(end - start) / period_ns(args):.0f} cycles")
                 windows = [(run, start, end)]
                 if run == "workload":
                     windows.append((WHOLE_RUN, 0.0, vcd_end_ns(vcd, vcd_step_ns(vcd))))
@@ -564,12 +594,26 @@ def main():
         for (run, corner), table in tables.items():
             if table["corner"] != corner:
                 raise CheckError(f"the {run} table for {corner} holds corner {table['corner']}")
-        runs = report(args, tables, corners, signoff_corners, macro_mw, "; ".join(steps) + ".")
+        runs, full_load, missing = report(args, tables, corners, signoff_corners, macro_mw, "; ".join(steps) + ".")
         for corner in corners:
             for load in LOADS:
                 for view, copy in (("fmu_part", "g_part[0]"), ("fmu", "top"), ("block", "fmu")):
                     values = runs[(load, corner)][(view, copy)]["total"]["values"]
                     print(f"{corner} {load:9s} {view:8s} {copy:9s} total {values[3]:8.3f} mW")
+
+        # VERDICT
+        faults = []
+        verdict = "within" if full_load <= aim_mw(args) else "over"
+        print(f"full load at {args.period_ps} ps, standard cells and clock tree of the block: {full_load:.2f} mW, "
+              f"{verdict} the aim of {aim_mw(args):.1f} mW")
+        if full_load > aim_mw(args):
+            faults.append(f"full load is {full_load:.2f} mW, over the aim of {aim_mw(args):.1f} mW at {args.clock_mhz:g} MHz")
+        for folder in missing:
+            faults.append(f"no sign-off run {folder}/report.json to compare with")
+        for fault in faults:
+            print(f"power report: FAIL: {fault}")
+        if faults:
+            return 1
         print(f"power report: PASS, reports in {args.out}")
         return 0
     except CheckError as error:
