@@ -39,9 +39,9 @@ define bench_build
 endef
 
 # bench_run(folder, name, arguments): the bench reads its cases from the project folder, as in the
-# sign-off's runs
+# sign-off's runs, and takes the core period of the grade under check
 define bench_run
-	prlimit --fsize=50000000 --core=0 $(1)/obj/bench +verilator+seed+1 $(3) +period_ns=0.909 > $(1)/$(2).log 2>&1; \
+	prlimit --fsize=50000000 --core=0 $(1)/obj/bench +verilator+seed+1 $(3) +period_ns=$(CHECK_PERIOD_NS) > $(1)/$(2).log 2>&1; \
 	  echo $$? > $(1)/$(2).exit
 endef
 
