@@ -113,8 +113,9 @@ file rename -force $out.part $out.paths
 # SUMMARY
 # For setup, the slack is also given as the share of the register file's clock to output or
 # setup requirement that the path could still take on top of the derate.
-set period [get_property [get_clocks clk_core] period]
-set lines [list "register files: [llength $macros] instances of $macro_master, corner $corner, clk_core at $period ps" \
+set core_clock [get_clocks -quiet clk_core]
+set period [expr {$core_clock eq "" ? "no clk_core" : "clk_core at [format %.0f [get_property $core_clock period]] ps"}]
+set lines [list "register files: [llength $macros] instances of $macro_master, corner $corner, $period" \
   [format "%-9s %-6s %10s  %-20s %10s %8s  %s" paths check "slack ps" basis "basis ps" absorbs pin]]
 foreach path $paths {
   if {![dict exists $path slack] || ![dict exists $path basis_ps]} {
