@@ -11,8 +11,8 @@ export BUILD THREADS PLATFORM
 # One layout is built and signed off at two speed grades, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 # The constraints read the core period from CORE_PERIOD_PS. Synthesis and layout are built against
 # the faster grade, and a run of the sign-off command sets the period of its own configuration.
-# The own checks run at 1.1 GHz unless CORE_PERIOD_PS is given on their command line
-# (checks/grades.mk).
+# The own checks run at 1.1 GHz unless CORE_PERIOD_PS is given on their command line, and
+# make checks-1200 runs those that depend on the period at 1.2 GHz (checks/grades.mk).
 LAYOUT_PERIOD_PS ?= 833
 CORE_PERIOD_PS   ?= $(LAYOUT_PERIOD_PS)
 export CORE_PERIOD_PS
@@ -150,8 +150,8 @@ SIGNOFF_THREADS    ?= 10
 SIGNOFF_INPUTS     = gds-part views-part gds-top views-top
 SIGNOFF_LANE_RUNS  = signoff-part signoff-top signoff-part-1200 signoff-top-1200
 SIGNOFF_LANE_OWN   = check-own check-scan check-power check-bist-netlist check-xprop-netlist regfile-slack check-model \
-  mutant-proofs mutant-tests
-SIGNOFF_LAST       = power-report power-breakdown
+  mutant-proofs mutant-tests checks-1200-own
+SIGNOFF_LAST       = power-report power-breakdown checks-1200-power
 SIGNOFF_LANES      = $(BUILD)/lanes
 SIGNOFF_BASE_STEPS ?= $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_OWN) $(SIGNOFF_LAST)
 

@@ -106,8 +106,10 @@ specification's 3% per rail.
 
 `make power-report` gives the power of each level and the block from the bench's `idle`, `quarter` and `workload`
 runs on the final netlists with the routed parasitics, at the typical corner, which is also the sign-off's power
-corner. The window is the bench's, about 400 core cycles, and each partition copy takes its own activity. `make
-power-breakdown` splits the full-load figure by unit and by class.
+corner. The window is the bench's, about 400 core cycles, and each partition copy takes its own activity. The report
+fails when the block's standard cells and clock tree at full load pass the grade's aim, 106.2 pJ a cycle at the grade's
+clock (116.8 mW at 1.1 GHz and 127.4 mW at 1.2 GHz). `make power-breakdown` splits the full-load figure by unit and by
+class.
 
 In release 1.2 the base reads 115.94 mW of standard cells and clock tree at full load (95.58 and 20.36 mW) and the
 revision 116.04 mW (95.65 and 20.39 mW), against release 1.1's 116.13 mW and its aim of 116.8 mW. The record runs of the base read
@@ -176,6 +178,11 @@ disk, when less than 10 GB is free.
   report and its breakdown of each revision come last, since they compare against the runs. `SIGNOFF_ARGS=--record`
   writes the figures to runs/signoff.csv. `make signoff-base` runs the base's steps alone, one after another, and
   `make base-record` writes the base record.
+- `make checks-1200` runs again, at the 1.2 GHz grade's 833 ps, the own checks whose result follows the core period
+  (flat timing, the register files' path slack and the power ratios), then the power report and its breakdown against
+  the runs of signoff/fmu_part_1200.toml and signoff/fmu_1200.toml. Its outputs go to build/checks_1200, and
+  `make signoff` runs it too, with the power reports last. Every own check runs at 1.1 GHz unless `CORE_PERIOD_PS` is
+  given on its command line, whatever period the layout was built against.
 - `make eco-src` applies the patches in eco/ to a copy of the RTL, bench and model; `make eco-part` and `make eco-top`
   are the metal ECO stages; `make checks-eco`, `make mutant-tests-eco`, `make eco-masks` and `make eco-liberty` check
   and compare the revision.
