@@ -509,7 +509,7 @@ def report(args, tables, corners, signoff_corners, macro_mw, timing):
 
 
 def aim_mw(args):
-    """The grade's full-load aim, one energy a cycle at the grade's clock, to the 0.1 mW of the specification."""
+    """One energy a cycle at the grade's clock, rounded to 0.1 mW as the aims are stated."""
     return round(args.cycle_energy_pj * args.clock_mhz / 1000, 1)
 
 
