@@ -151,13 +151,18 @@ SIGNOFF_THREADS    ?= 10
 SIGNOFF_INPUTS     = gds-part views-part gds-top views-top
 SIGNOFF_LANE_RUNS  = signoff-part signoff-top signoff-part-1200 signoff-top-1200
 SIGNOFF_LANE_OWN   = check-own check-scan check-power check-bist-netlist check-xprop-netlist regfile-slack check-model \
-  mutant-proofs mutant-tests checks-1200-own
+  mutant-proofs mutant-tests checks-1200-own check-part-views-grades
 SIGNOFF_LAST       = power-report power-breakdown checks-1200-power
 SIGNOFF_LANES      = $(BUILD)/lanes
 SIGNOFF_BASE_STEPS ?= $(SIGNOFF_LANE_RUNS) $(SIGNOFF_LANE_OWN) $(SIGNOFF_LAST)
 
 .PHONY: signoff signoff-base signoff-steps signoff-part signoff-top signoff-part-1200 signoff-top-1200 base-record
-.PHONY: signoff-inputs signoff-lanes
+.PHONY: signoff-inputs signoff-lanes check-part-views-grades
+
+# The partition's views are judged against its own timing at both grades.
+check-part-views-grades:
+	@$(MAKE) --no-print-directory check-part-views CORE_PERIOD_PS=909
+	@$(MAKE) --no-print-directory check-part-views CORE_PERIOD_PS=833
 
 signoff-part: gds-part views-part
 	signoff run signoff/fmu_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)

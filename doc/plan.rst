@@ -429,6 +429,55 @@ in about 100 ps. A gate for each of the eight lanes, beside its 32 flops, is clo
 enabled by ``in_valid`` and ``out_ready`` take the SLVT cell, whose setup is about 20 ps shorter. The first top at
 833 ps missed by 39.3 ps after its ECO rounds with the one gate, and met with the lane gates.
 
+Cells and area at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's outlines are the die-area goals (10,263 um2 for the partition), and the partition's outline is sized
+from its synthesized cell area at 54% utilization. Synthesized at 833 ps from RVT and LVT alone, the partition took
+20,525 cells and would have needed 10,605 um2. With SLVT allowed in synthesis, where a path needs it, it takes 18,407
+cells (19.9% SLVT after layout) in 10,062 um2, and met 833 ps with 28.4 ps of setup and 7.0 ps of hold at sign-off.
+SLVT stays well under the 35% ceiling at each level, and no blanket swap is made. The top keeps its RVT, LVT and SLVT
+synthesis, and takes the SLVT clock gate only on the ten gates enabled from ports.
+
+The partition's hold is repaired 10 ps past zero (5 ps in release 1.2), since the sign-off's extraction reads its hold
+about 3 ps worse than the router's, and flat timing reads hold inside a partition a few picoseconds worse again.
+
+Clock tree at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The top's share of skew is 50 ps, and release 1.2 read 49.2 ps at the slow corner. With the smaller partition the top's
+tree read 47 to 51 ps. The spread is set by a few sinks at each end, not by the bulk: on that layout 98% of the top's
+flops lie within 30 ps at the slow corner and 36 ps at the fast one. At the early end stood some crossbar and
+collection FIFO flops and the partitions whose pins the tree builder hung early for their own delay. At the late end
+stood leaf clusters in the strip whose wires from their parent buffer run 50 um.
+
+The ECO stage therefore balances both ends on the extracted route:
+
+- late flops, more than 42 ps after the earliest flop at the fast corner, have the buffers private to their clock
+  path upsized to BUFx12f, as in release 1.2
+- every sink clocked more than 18 ps before the median flop at the slow or the fast corner, partitions counted with
+  their own delay, gets a BUFx4 of the tree's flavour at its clock pin
+
+A hold delay cell was tried first for the second step. It took 15 ps at the fast corner but about 90 ps at the slow
+one, and moved the slow corner's skew to 93.9 ps, so the buffer must scale with the corners as the tree does.
+
+Power grid at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+Nearly all current scales with the clock, and the register files count 1.64 mW each at 1.2 GHz. On release 1.2's
+layouts the top read 1.83% (VDD) and 1.87% (VSS) at 1.2 GHz, against the locked 1.9% and our aim of 1.80%, and the
+partition 0.414% of its 0.5% (run record ``2026-12-26-grade-1200``). The worst VSS points were cells of one channel
+row, and the worst VDD point the feed of a front-row partition.
+
+The M8 and M9 straps are already at the deck's width and wide-metal spacing. The lever left is M7 over the front row,
+which also carries the channel clock and the back row's buses. We tried closer M7 straps over a window of 32 um round
+the middle of each front-row partition, where the analysis feeds it: the top's tree then read 56 to 57 ps against the
+50 ps share, since the straps again took the clock's tracks. We kept release 1.2's grid. The first layout at 833 ps
+read 1.76% (VDD) and 1.82% (VSS) at 1.2 GHz, inside the limit and 0.02% over the aim, with the partition at 0.41%.
+Added and scaled to 1.25 times full load, that is 2.71% and 2.79% of the 3% limit. The aim of 1.80% stays open until
+a grid change is found that costs the clock nothing.
+
+
 Clocks, resets and modes
 ------------------------
 
