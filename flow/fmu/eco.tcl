@@ -53,7 +53,7 @@ set eco_setup_margin 10                ;# ps past zero, for the next route's mov
 # session, on port paths whose input delay rests on the mean clock arrival,
 # which this two-corner session takes once. The floor covers that.
 set eco_hold_floor 2.0
-set eco_hold_margin 3
+set eco_hold_margin 6                  ;# flat hold must read +4 ps at the fast corner
 
 # Flat timing counts the core clock's input ports from the mean clock arrival
 # over every register of the block, and the partitions' flops, which are most
@@ -164,6 +164,51 @@ set line [format "clock balance: earliest flop %.1f ps at the fast corner, %d fl
   $earliest $late_flops $balance_window [llength $upsized] [join [lmap inst $upsized {$inst getName}] {, }]]
 puts $line
 set log [list $line]
+
+# EARLY SINKS
+# A few sinks clock well before the rest, the partitions among them once their
+# own delay is counted, and they set the top's skew as much as the late ones.
+# Each sink clocked more than early_window ps before the median flop at the
+# slow or the fast corner gets a buffer of the tree's flavour at its clock pin,
+# which scales with the corners as the tree does. A hold delay cell took 15 ps
+# at the fast corner but 90 ps at the slow one.
+set early_window 18.0
+set delay_cell BUFx4_ASAP7_75t_L
+set early_pins [dict create]
+set medians {}
+foreach corner {slow fast} {
+  set times {}
+  foreach pin [register_clock_pins clk_core] {
+    lassign [rising_arrival $pin $corner clk_core] early late
+    lappend times [list [expr {($early + $late) / 2.0}] $pin]
+  }
+  set tables [internal_delay_tables [dict get $partition_libs $corner]]
+  set flops [llength $times]
+  foreach pin [partition_clock_pins] {
+    lassign [rising_arrival $pin $corner clk_core] early late
+    set slew [lindex [worst_slew [list $pin] $corner] 0]
+    set inside [expr {([table_value [dict get $tables min] $slew] + [table_value [dict get $tables max] $slew]) / 2.0}]
+    lappend times [list [expr {($early + $late) / 2.0 + $inside}] $pin]
+  }
+  set median [lindex [lsort -real [lmap time [lrange $times 0 [expr {$flops - 1}]] {lindex $time 0}]] [expr {$flops / 2}]]
+  lappend medians [format "%s %.1f" $corner $median]
+  foreach time $times {
+    if {[lindex $time 0] < $median - $early_window} {
+      dict set early_pins [get_full_name [lindex $time 1]] [lindex $time 1]
+    }
+  }
+}
+set delayed {}
+dict for {name pin} $early_pins {
+  lappend delayed [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name clock_delay -net_name clock_delay]
+}
+set delayed [lmap inst $delayed {[ord::get_db_block] findInst [get_full_name $inst]}]
+set line [format "clock balance: median flop %s ps, %d sinks over %.0f ps earlier delayed: %s" \
+  [join $medians {, }] [dict size $early_pins] $early_window [join [dict keys $early_pins] {, }]]
+puts $line
+lappend log $line
+set upsized [concat $upsized $delayed]
+
 if {[llength $upsized] > 0} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
