@@ -74,23 +74,29 @@ handoff-views: handoff-folder
 HANDOFF_SDC_ENV = $(BACKEND_ENV) PART_VIEWS=$(HANDOFF_PART)/views HANDOFF_NETLIST=$(HANDOFF_TOP)/final/final.v HANDOFF_SPEF=$(HANDOFF_TOP)/final/fmu.spef
 HANDOFF_SDC_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/fmu/handoff_sdc.tcl
 
+# Each speed grade gets its own pair, named by its clock in MHz, from the same constraints at that
+# grade's core period.
+HANDOFF_GRADES = 1100 1200
+
+# $(1) mode, $(2) grade
 define handoff_sdc
-handoff-sdc-$(1): handoff-folder
-	@echo "handoff: SDC of mode $(1)"
-	@$$(HANDOFF_SDC_ENV) HANDOFF_STEP=write HANDOFF_SDC=constraints/fmu/$(1).sdc HANDOFF_WRITTEN=$(HANDOFF_DIR)/fmu_$(1).sdc \
-	  HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack $$(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_write.log 2>&1 || \
-	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_write.log | tail -20; exit 1; }
-	@$$(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=$(HANDOFF_DIR)/fmu_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1).slack \
-	  $$(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_read.log 2>&1 || \
-	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_read.log | tail -20; exit 1; }
-	@grep '^worst slack' $(HANDOFF_WORK)/sdc_$(1)_read.log
+handoff-sdc-$(1)-$(2): handoff-folder
+	@echo "handoff: SDC of mode $(1) at $(2) MHz"
+	@$$(HANDOFF_SDC_ENV) CORE_PERIOD_PS=$$(grade_period_$(2)) HANDOFF_STEP=write HANDOFF_SDC=constraints/fmu/$(1).sdc \
+	  HANDOFF_WRITTEN=$(HANDOFF_DIR)/fmu_$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1)_$(2).slack $$(HANDOFF_SDC_RUN) \
+	  > $(HANDOFF_WORK)/sdc_$(1)_$(2)_write.log 2>&1 || { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_$(2)_write.log | tail -20; exit 1; }
+	@$$(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=$(HANDOFF_DIR)/fmu_$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_$(1)_$(2).slack \
+	  $$(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_$(1)_$(2)_read.log 2>&1 || \
+	  { grep -v '^Warning' $(HANDOFF_WORK)/sdc_$(1)_$(2)_read.log | tail -20; exit 1; }
+	@grep '^worst slack' $(HANDOFF_WORK)/sdc_$(1)_$(2)_read.log
 endef
 
-.PHONY: $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+HANDOFF_SDC_TARGETS = $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),handoff-sdc-$(mode)-$(grade)))
+.PHONY: $(HANDOFF_SDC_TARGETS)
+$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc,$(mode),$(grade)))))
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
-	@if $(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=constraints/fmu/func.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_func.slack \
+handoff-sdc: $(HANDOFF_SDC_TARGETS)
+	@if $(HANDOFF_SDC_ENV) HANDOFF_STEP=read HANDOFF_SDC=constraints/fmu/func.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc_func_1200.slack \
 	  $(HANDOFF_SDC_RUN) > $(HANDOFF_WORK)/sdc_case.log 2>&1; then \
 	  echo "the stand-alone read passed constraints/fmu/func.sdc"; exit 1; \
 	fi
@@ -118,7 +124,7 @@ pin-file:
 
 # MANIFEST
 HANDOFF_FILES = fmu.gds fmu.lef $(foreach corner,$(VIEW_CORNERS),fmu_$(corner).lib) fmu.v fmu_part.v fmu.spef fmu_part.spef \
-  $(foreach mode,$(HANDOFF_MODES),fmu_$(mode).sdc) fmu_pins.csv fmu_part/fmu_part.lef fmu_part/fmu_part.gds \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),fmu_$(mode)_$(grade).sdc)) fmu_pins.csv fmu_part/fmu_part.lef fmu_part/fmu_part.gds \
   $(foreach corner,$(VIEW_CORNERS),fmu_part/fmu_part_$(corner).lib)
 
 HANDOFF_NOTES = \
@@ -131,8 +137,10 @@ HANDOFF_NOTES = \
   --note "fmu_part.v=netlist of fmu_part" \
   --note "fmu.spef=parasitics of fmu, the one extraction corner of the platform" \
   --note "fmu_part.spef=parasitics of fmu_part, the one extraction corner of the platform" \
-  --note "fmu_func.sdc=constraints of mode func, in ps" \
-  --note "fmu_shift.sdc=constraints of mode shift, in ps" \
+  --note "fmu_func_1100.sdc=constraints of mode func at the 1.1 GHz grade (clk_core 909 ps), in ps" \
+  --note "fmu_shift_1100.sdc=constraints of mode shift at the 1.1 GHz grade, in ps" \
+  --note "fmu_func_1200.sdc=constraints of mode func at the 1.2 GHz grade (clk_core 833 ps), in ps" \
+  --note "fmu_shift_1200.sdc=constraints of mode shift at the 1.2 GHz grade, in ps" \
   --note "fmu_pins.csv=pin file, south pins in the crossbar's order" \
   --note "fmu_part/fmu_part.lef=abstract of fmu_part, for reference" \
   --note "fmu_part/fmu_part.gds=layout of fmu_part, for reference" \
@@ -148,7 +156,8 @@ HANDOFF_REMARKS += \
   --remark "Revision: the first metal revision of release 1.2, ID 0x464D5502, a change of the base in metal and via layers alone, whose changed masks the integration notes list."
 else
 HANDOFF_REMARKS += \
-  --remark "Revision: the base of release 1.2, ID 0x464D5501."
+  --remark "Revision: the base of release 1.3, ID 0x464D5502." \
+  --remark "Speed grades: one layout serves 1.1 GHz and 1.2 GHz. Both grades share every file but the SDC pairs, and the timing models' minimum-period arcs give the least period of each level at each corner."
 endif
 
 handoff: handoff-gds handoff-views handoff-sdc handoff-pins
