@@ -70,8 +70,9 @@ pdngen
 # the pad, and the points are written as the sources of the IR analysis.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set columns_of_bumps [expr {int(floor([microns [$die dx]] / $bump_pitch))}]
-set rows_of_bumps [expr {int(floor([microns [$die dy]] / $bump_pitch))}]
+# As many bumps as fit with their whole pads on the die.
+set columns_of_bumps [expr {int(floor(([microns [$die dx]] - $bump_pad) / $bump_pitch)) + 1}]
+set rows_of_bumps [expr {int(floor(([microns [$die dy]] - $bump_pad) / $bump_pitch)) + 1}]
 set x0 [expr {([microns [$die dx]] - ($columns_of_bumps - 1) * $bump_pitch) / 2}]
 set y0 [expr {([microns [$die dy]] - ($rows_of_bumps - 1) * $bump_pitch) / 2}]
 
