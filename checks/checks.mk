@@ -28,6 +28,9 @@ FLAT_PART_NETLIST ?= $(BUILD)/fmu_part/final/final.v
 FLAT_PART_SPEF    ?= $(BUILD)/fmu_part/final/fmu_part.spef
 FLAT_MACRO_LIB    ?= $(LIB_DIR)/fakeregfile_128x64.lib
 
+# Flat hold must keep 4 ps at the fast corner, and may not be negative at any other.
+hold_floor_fast = 4.0
+
 corner_code_slow    = SS
 corner_code_fast    = FF
 corner_code_typical = TT
@@ -37,7 +40,7 @@ define flat_session
 $(CHECKS)/flat/$(1)_$(2).log: checks-always
 	@mkdir -p $$(@D)
 	@echo "flat timing: $(1) at $(2), core period $$(CHECK_PERIOD_PS) ps"
-	@CORE_PERIOD_PS=$$(CHECK_PERIOD_PS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" FLAT_OUT=$$(@D) FLAT_TOP=fmu FLAT_PART_MODULE=fmu_part FLAT_PARTITIONS=8 \
+	@CORE_PERIOD_PS=$$(CHECK_PERIOD_PS) FLAT_HOLD_FLOOR=$$(hold_floor_$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" FLAT_OUT=$$(@D) FLAT_TOP=fmu FLAT_PART_MODULE=fmu_part FLAT_PARTITIONS=8 \
 	  FLAT_LIBS="$$(call corner_libs,$$(corner_code_$(2)))" FLAT_MACRO_LIB=$(FLAT_MACRO_LIB) FLAT_SDC=constraints/fmu/$(1).sdc \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$@ 2>&1; \
@@ -55,6 +58,16 @@ $(eval $(call flat_session,shift,fast,hold))
 $(CHECKS)/cases/flat_case.log: checks-always
 	@mkdir -p $(@D)
 	@FLAT_MODE=case FLAT_CORNER=slow FLAT_CHECKS="setup hold skew" FLAT_OUT=$(@D) FLAT_TOP=case_top FLAT_PART_MODULE=case_part \
+	  FLAT_PARTITIONS=2 FLAT_LIBS="$(call corner_libs,SS)" FLAT_MACRO_LIB=$(FLAT_MACRO_LIB) FLAT_SDC=$(CASES)/flat_timing/case.sdc \
+	  TOP_NETLIST=$(CASES)/flat_timing/case_top.v TOP_SPEF=$(CASES)/flat_timing/case_top.spef \
+	  PART_NETLIST=$(CASES)/flat_timing/case_part.v PART_SPEF=$(CASES)/flat_timing/case_part.spef \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1; \
+	  echo "session exit $$?" >> $@
+
+# The same case, with a hold floor above its hold slack, must fail on the floor.
+$(CHECKS)/cases/flat_floor_case.log: checks-always
+	@mkdir -p $(@D)
+	@FLAT_HOLD_FLOOR=1000 FLAT_MODE=case FLAT_CORNER=slow FLAT_CHECKS="hold" FLAT_OUT=$(@D)/floor FLAT_TOP=case_top FLAT_PART_MODULE=case_part \
 	  FLAT_PARTITIONS=2 FLAT_LIBS="$(call corner_libs,SS)" FLAT_MACRO_LIB=$(FLAT_MACRO_LIB) FLAT_SDC=$(CASES)/flat_timing/case.sdc \
 	  TOP_NETLIST=$(CASES)/flat_timing/case_top.v TOP_SPEF=$(CASES)/flat_timing/case_top.spef \
 	  PART_NETLIST=$(CASES)/flat_timing/case_part.v PART_SPEF=$(CASES)/flat_timing/case_part.spef \
@@ -79,10 +92,18 @@ endef
 TIMING_SESSIONS = func_slow func_fast shift_slow shift_fast
 SKEW_SESSIONS   = func_slow func_typical func_fast
 
-check-flat-timing: $(CHECKS)/cases/flat_case.log $(foreach session,$(TIMING_SESSIONS),$(CHECKS)/flat/$(session).log)
+check-flat-timing: $(CHECKS)/cases/flat_case.log $(CHECKS)/cases/flat_floor_case.log $(foreach session,$(TIMING_SESSIONS),$(CHECKS)/flat/$(session).log)
+	@if grep -q '^FAIL case_slow: hold slack .* under the floor of 1000 ps' $(CHECKS)/cases/flat_floor_case.log && \
+	  grep -q '^session exit 1$$' $(CHECKS)/cases/flat_floor_case.log; then echo "the check rejects hold under its floor in $(CASES)/flat_timing"; \
+	else echo "the check did not reject hold under its floor, see $(CHECKS)/cases/flat_floor_case.log"; exit 1; fi
 	$(call flat_verdict,setup slack,$(filter $(CHECKS)/flat/%,$^),^(func|shift) +[a-z]+ +(setup|hold|recovery|removal|gating) |^clock clk_core )
 
 check-skew: $(CHECKS)/cases/flat_case.log $(foreach session,$(SKEW_SESSIONS),$(CHECKS)/flat/$(session).log)
+	@for share in partition top; do \
+	  grep -q "^FAIL case_slow: $$share skew of clk_core is .* over its share of 50" $(CHECKS)/cases/flat_case.log || \
+	    { echo "the check did not reject the $$share share in $(CASES)/flat_timing, see $(CHECKS)/cases/flat_case.log"; exit 1; }; \
+	  echo "the check rejects $(CASES)/flat_timing: $$share skew over its share"; \
+	done
 	$(call flat_verdict,flat skew,$(filter $(CHECKS)/flat/%,$^),^func +[a-z]+ +skew )
 
 # FOUR-STATE RUN

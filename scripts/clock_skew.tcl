@@ -88,3 +88,10 @@ foreach {name value limit} [list flat $flat_skew $skew_limit partition $part_ske
 if {$flat_skew > $skew_limit} {
   lappend faults [format {flat skew of %s is %.1f ps, over %.0f} $skew_clock $flat_skew $skew_limit]
 }
+if {$part_skew > $partition_budget} {
+  lappend faults [format {partition skew of %s is %.1f ps in %s, over its share of %.0f} $skew_clock $part_skew \
+    [lindex $part_worst 1] $partition_budget]
+}
+if {$top_skew > $top_budget} {
+  lappend faults [format {top skew of %s is %.1f ps, over its share of %.0f} $skew_clock $top_skew $top_budget]
+}

@@ -145,6 +145,11 @@ puts "annotation read after [expr {[clock seconds] - $start}] s"
 # SLACK BY GROUP
 # Recovery and clock gating checks go with setup, removal with hold. Only setup and hold must find
 # paths, in every clock.
+# Hold at a corner may have to keep a margin past zero (FLAT_HOLD_FLOOR, in ps).
+set hold_floor 0.0
+if {[info exists ::env(FLAT_HOLD_FLOOR)] && $::env(FLAT_HOLD_FLOOR) ne ""} {
+  set hold_floor $::env(FLAT_HOLD_FLOOR)
+}
 set kinds {}
 if {"setup" in $checks} {
   lappend kinds setup max_delay recovery recovery gating clock_gating_setup
@@ -174,6 +179,9 @@ foreach {kind flag} $kinds {
     puts $row
     if {$slack < 0.0} {
       lappend faults "$kind slack $slack ps in group $group"
+    }
+    if {$kind eq "hold" && $hold_floor > 0.0 && $slack < $hold_floor} {
+      lappend faults "hold slack $slack ps in group $group, under the floor of $hold_floor ps"
     }
   }
   if {!$table} {
