@@ -269,3 +269,109 @@ from trial layouts of the change on scratch bases (``2026-12-26-eco-stage``), M1
      - Comments and the x2 choice follow the code and the loads.
      - reading
      - closed
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base, closed at 833 ps and signed off at 909 and 833 ps, with revision 2's rounding in its RTL.
+S1 to S5 below were raised against the plan of the 1.2 GHz grade before any layout at 833 ps (they are not the S
+findings of the first plan above). G1 to G8 came from a review of the plan's section on speed grades, and of the code
+that implements it, by a reviewer who had no part in either, after the first layouts at 833 ps and before the closing
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The top's drop scales from 1.72% to about 1.88% of its 1.9% share at 1.2 GHz, and the known grid fix (closer
+       M7 straps over the front row) broke the skew share in release 1.1's trials.
+     - high
+     - The sign-off's power and IR of both 1200 configurations on release 1.2's layouts first, a grid plan that aims at
+       1.80%, and any grid change judged by an IR run and its skew together.
+     - run ``2026-12-26-grade-1200``; ``fmu_1200`` ir
+     - STATUS_S1
+   * - S2
+     - The bench was locked after function runs alone, the partition's mutants stand on the bar, and an RTL speed fix
+       redraws the mutants of what it touches.
+     - medium
+     - Coverage and mutants at all four configurations on the folded sources, and each RTL change mutant-checked before
+       a layout is built from it.
+     - run ``2026-12-26-grade-1200``; the closing run
+     - closed: 26 of 30 and 17 of 20, 27 of 30 and 18 of 20 at both grades; the lane gates moved no mutant
+   * - S3
+     - A draft allowed 5% more energy a cycle than release 1.1's aim.
+     - medium
+     - 106.2 pJ a cycle at both grades, 116.8 and 127.4 mW, in the power report's check.
+     - ``make power-report``, ``make checks-1200-power``
+     - STATUS_S3
+   * - S4
+     - CI checked only the 909 ps constraints while the layout is built against 833 ps.
+     - medium
+     - CI runs lock, design, bench and the early runs of ``fmu_part_1200`` and ``fmu_1200``.
+     - CI
+     - closed
+   * - S5
+     - A uniform margin at 909 ps is false for the partition's boundary paths and for ``clk_reg`` paths.
+     - low
+     - The 909 ps figures are given as measured.
+     - the 909 ps sign-off runs
+     - closed
+   * - G1
+     - The 833 ps top is 499.8 um wide, and the bump count floor(width / pitch) gave 45 bumps, where the plan has 50.
+       The committed bump file, which the IR analysis reads, still held release 1.2's die.
+     - high
+     - Bumps are counted by whole pads on the die (ten by five), and the bump file is written again from the layout.
+     - the sign-off's ``rebuilt`` and ``ir`` at ``fmu`` and ``fmu_1200``
+     - STATUS_G1
+   * - G2
+     - Nothing enforced flat hold of +4 ps at the fast corner: the flat check failed only below zero.
+     - high
+     - The flat check fails fast-corner hold under 4 ps, with a case that it must reject. The top repairs hold 6 ps past
+       zero in its ECO stage.
+     - ``make check-flat-timing`` at both grades
+     - STATUS_G2
+   * - G3
+     - The levels' 50 ps shares of skew were printed, never judged.
+     - medium
+     - The skew check fails a level over its share, with the case that it must reject.
+     - ``make check-skew``
+     - STATUS_G3
+   * - G4
+     - The early-sink buffers of the ECO stage move single flops, so scan hops from their undelayed neighbours set the
+       top's worst hold, and three partitions' pins take a buffer, which costs hold into them and setup out of them.
+     - medium
+     - The stage repairs hold after the balance, in its rounds on the extracted route, and the costs are measured in
+       the run record of the layouts at 833 ps.
+     - the top's ECO rounds; ``make check-flat-timing``
+     - STATUS_G4
+   * - G5
+     - The plan gave no power budget at 1.2 GHz, and the power report's failing case was over both aims.
+     - medium
+     - The plan's power section gives the aim at each grade and what the speed cost.
+     - ``make power-report`` at both grades
+     - STATUS_G5
+   * - G6
+     - The 1.80% aim of S1 stays unmet, and the plan named no grid change that costs the clock nothing.
+     - medium
+     - Open: the closer M7 straps broke the skew share again, and the grid is release 1.2's.
+     - ``fmu_1200`` ir
+     - STATUS_G6
+   * - G7
+     - The figures of the layouts at 833 ps had no run record, and a commit message read a hold figure as setup.
+     - medium
+     - Run record ``2026-12-26-layout-1200`` gives the layouts' figures from their reports.
+     - that record
+     - closed
+   * - G8
+     - The plan said the boundary paths gain more at 909 ps than flop-to-flop paths, where they gain less.
+     - low
+     - Reworded: 76 ps for flop-to-flop paths, 38 ps pin to register and 46 ps register to pin.
+     - reading
+     - closed

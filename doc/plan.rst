@@ -311,8 +311,8 @@ shrink with our period.
 
 The specification bounds ``set_max_delay`` by 0.9 ns at 1.1 GHz and 0.8 ns at 1.2 GHz. Release 1.2 wrote 900 ps for the
 crossings, which the faster grade would refuse. The partition's boundary budgets are fractions of the period, so
-closing at 833 ps leaves its pin-to-register paths 38 ps and its register-to-pin paths 46 ps more at 909 ps than its
-flop-to-flop paths gain, and ``clk_reg`` paths gain nothing. The 909 ps margins are therefore given as measured, not
+a layout closed at 833 ps gains 76 ps at 909 ps on flop-to-flop paths but only 38 ps on the partition's pin-to-register
+paths and 46 ps on its register-to-pin paths, and ``clk_reg`` paths gain nothing. The 909 ps margins are therefore given as measured, not
 derived.
 
 Stage budget at 833 ps
@@ -472,10 +472,28 @@ row, and the worst VDD point the feed of a front-row partition.
 The M8 and M9 straps are already at the deck's width and wide-metal spacing. The lever left is M7 over the front row,
 which also carries the channel clock and the back row's buses. We tried closer M7 straps over a window of 32 um round
 the middle of each front-row partition, where the analysis feeds it: the top's tree then read 56 to 57 ps against the
-50 ps share, since the straps again took the clock's tracks. We kept release 1.2's grid. The first layout at 833 ps
-read 1.76% (VDD) and 1.82% (VSS) at 1.2 GHz, inside the limit and 0.02% over the aim, with the partition at 0.41%.
-Added and scaled to 1.25 times full load, that is 2.71% and 2.79% of the 3% limit. The aim of 1.80% stays open until
-a grid change is found that costs the clock nothing.
+50 ps share, since the straps again took the clock's tracks. We kept release 1.2's grid. The first top at 833 ps read 1.76% (VDD) and 1.82% (VSS) at
+1.2 GHz, but on the bump file of release 1.2's die (review finding G1), so the closing run's figures stand for this
+layout. The aim of 1.80% stays open until a grid change is found that costs the clock nothing.
+
+Power at both grades
+~~~~~~~~~~~~~~~~~~~~
+
+The aim holds as energy a cycle at both grades: 106.2 pJ of standard cells and clock tree at full load, which is
+116.8 mW at 1.1 GHz and 127.4 mW at 1.2 GHz for the one layout. ``make power-report`` fails a grade whose full load is
+over its aim, and ``make checks-1200-power`` runs it at 833 ps against the 1200 configurations' sign-off runs. Release
+1.2's revision read 116.04 mW at 909 ps and 126.32 mW at 833 ps, which leaves about 1 mW at 1.2 GHz for what the speed
+costs. These items of the new base cost power:
+
+- a fifth of the partition's cells in SLVT, whose leakage is many times RVT's (the typical corner counts little of
+  it, and the slow corner's leakage is reported beside)
+- the setup repair of both levels at 833 ps
+- seven more clock gates at the output register, and 37 early-sink buffers in the top's tree
+- the hold repair 10 ps past zero in the partition and 6 ps past zero at the top
+
+The route stages still give setup slack past their margins back to power before hold repair. The closing run's power
+breakdown gives each class against release 1.2 (runs/power/).
+
 
 
 Clocks, resets and modes

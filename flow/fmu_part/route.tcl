@@ -50,8 +50,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 # Hold is repaired 10 ps past zero. Flat timing across the hierarchy reads hold
-# inside a partition 4 to 6 ps worse than the partition alone, and the sign-off's
-# extraction reads it about 3 ps worse than the router's.
+# inside a partition 4 to 6 ps worse than the partition alone, and on the first
+# layout at 833 ps the sign-off read it 3.2 ps worse than the router.
 repair_hold -setup_margin 5 -hold_margin 10
 # Cells sized or swapped beyond what their slack needs switch more load than
 # they must, so the spare slack goes back to power.
