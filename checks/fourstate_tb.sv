@@ -12,6 +12,7 @@ module fourstate_tb;
   localparam int  EVENT_BEATS  = 40;            // beats of a flush taken before the reset event
   localparam int  SHOWN        = 20;            // unknown values printed before the rest are only counted
   localparam real TIME_LIMIT   = 40000.0;
+  localparam logic [31:0] ID_READ = {ID_PRODUCT, 8'h02};   // the base carries revision 2 in its tie cells
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -103,8 +104,8 @@ module fourstate_tb;
   task automatic read_id();
     logic [31:0] read_data;
     register_access(1'b0, REG_ID, '0, read_data);
-    if (read_data !== ID_VALUE) begin
-      $display("ID read %h, expected %h", read_data, ID_VALUE);
+    if (read_data !== ID_READ) begin
+      $display("ID read %h, expected %h", read_data, ID_READ);
       failures++;
     end
   endtask
@@ -184,7 +185,7 @@ module fourstate_tb;
     read_data = reg_rdata;
     reg_req = 1'b0;
     wait (reg_ack === 1'b0);
-    if (read_data !== ID_VALUE) begin
+    if (read_data !== ID_READ) begin
       $display("ID read held through the core reset returned %h", read_data);
       failures++;
     end
