@@ -919,8 +919,9 @@ All bumps are on one 50 um grid on M9, with VDD and VSS alternating in a checker
 under a 20 um pad. A grid per rail, offset by 25 um from the other, would need twice the bumps that a 50 um pitch
 allows (FMU design review, S2).
 
-- Bump centres are at x = 26.64 + 50i (i = 0 to 9) and y = 25.82 + 50j (j = 0 to 4) um from the die's lower left
-  corner, which gives 10 x 5 = 50 bumps on the 503.28 x 251.64 um die (the first outline was 486 x 243 um).
+- Every bump whose 20 um pad lies on the die is placed, centred on the die. On release 1.3's 499.824 x 250.020 um die
+  the centres are at x = 24.912 + 50i (i = 0 to 9) and y = 25.010 + 50j (j = 0 to 4) um from its lower left corner,
+  10 x 5 = 50 bumps (release 1.2's die was 503.28 x 251.64 um, and the first outline 486 x 243 um).
 - VDD is where i + j is even and VSS where it is odd, so each rail has 25 bumps.
 - Bumps of one rail are 70.7 um apart on the diagonal and 100 um apart in x and y. Inside the bump field no point is
   more than 50 um from a bump of each rail, and a die corner can be up to about 80 um from the nearest bump of a

@@ -141,3 +141,19 @@ What was not run
 - The partition has no revision, and nothing of it was built or run.
 - signoff/base_gds.sha256 still holds release 1.2's base, which the new base's GDS do not equal, so ``make
   check-base-gds`` was not run.
+
+Repeated on the frozen base
+---------------------------
+
+The trial above ran on an earlier layout at 833 ps (the partition synthesized from RVT and LVT, before the top's
+early-sink balance). It was repeated with the same patch and configuration on a copy of the base that the closing run
+rebuilds to the recorded GDS (commit ``d5b2a13``, signoff/base_gds.sha256), with the same result:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 43 s
+   PASS  rtl          6 of 6 items passed, 56 s
+   PASS  frozen       7 of 7 items passed, 123 s
+
+Every frozen item read 0 changes, equiv and rtl proved 291 of 291 outputs and 6,179 of 6,179 registers, the stage
+routed 1 net again and the router left 0 markers. The mask XOR was not repeated.

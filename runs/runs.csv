@@ -51,3 +51,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-26-release-1.2-top-eco-r,2026-12-26,03a4b52,fmu,metal revision release run,13.8,0,9.9,0,0,4608,31879,2026-12-26-release-1.2.rst
 2026-12-26-part-views,2026-12-26,ce05991,fmu_part,timing views and check-part-views on release 1.2's layouts,24.8,0,7.2,,,,,2026-12-26-part-views.rst
 2026-12-26-revision-trial-top,2026-12-26,381a99c,fmu,top-only metal revision trial (frozen equiv rtl),6.8,0,9.7,,0,,,2026-12-26-revision-trial.rst
+2026-12-26-grade-1200-part,2026-12-26,7133d28,fmu_part,release 1.2's layout judged at 833 ps,-46.1,-10080,7.4,,,,,2026-12-26-grade-1200.rst
+2026-12-26-grade-1200-top,2026-12-26,7133d28,fmu,release 1.2's layout judged at 833 ps,-62.2,-5735,9.9,,,,,2026-12-26-grade-1200.rst
+2026-12-26-layout-1200-part,2026-12-26,3833bc4,fmu_part,layout at 833 ps with SLVT in synthesis (sign-off timing),28.4,0,7.0,,,,,2026-12-26-layout-1200.rst
+2026-12-26-layout-1200-top,2026-12-26,7530e4d,fmu,layout at 833 ps with both ends of the tree balanced (final report),22.7,0,6.5,,,,,2026-12-26-layout-1200.rst
