@@ -121,12 +121,14 @@ pictures: place-part place-top gds-part gds-top
 	convert $(BUILD)/fmu/final/final.png -resize $(PICTURE_WIDTH)x -colors 64 runs/img/fmu_final.png
 
 # IR MAPS
-# Drawn from the per-node voltages of the last whole sign-off run of each level, against the
+# Drawn from the per-node voltages of the last whole sign-off run of each configuration, against the
 # level's locked limit, by scripts/ir_map.py (blue none, red the limit, white over it, grey no node).
-IR_MAP_ARGS_fmu_part = --limit-pct 0.5 --bin 1 --scale 4
-IR_MAP_ARGS_fmu      = --limit-pct 1.9 --bin 2 --scale 2
+IR_MAP_ARGS_fmu_part      = --limit-pct 0.5 --bin 1 --scale 4
+IR_MAP_ARGS_fmu           = --limit-pct 1.9 --bin 2 --scale 2
+IR_MAP_ARGS_fmu_part_1200 = $(IR_MAP_ARGS_fmu_part)
+IR_MAP_ARGS_fmu_1200      = $(IR_MAP_ARGS_fmu)
 
-ir-maps: runs/img/fmu_part_ir.png runs/img/fmu_ir.png
+ir-maps: runs/img/fmu_part_ir.png runs/img/fmu_ir.png runs/img/fmu_part_1200_ir.png runs/img/fmu_1200_ir.png
 
 runs/img/%_ir.png: scripts/ir_map.py FORCE
 	@mkdir -p $(BUILD)/ir_maps runs/img

@@ -296,7 +296,7 @@ run.
      - The sign-off's power and IR of both 1200 configurations on release 1.2's layouts first, a grid plan that aims at
        1.80%, and any grid change judged by an IR run and its skew together.
      - run ``2026-12-26-grade-1200``; ``fmu_1200`` ir
-     - STATUS_S1
+     - open: the closing run reads 1.86% (VDD) and 1.78% (VSS) at 1.2 GHz, inside the locked 1.9% (``fmu_1200`` ir passes) and over the 1.80% aim on VDD
    * - S2
      - The bench was locked after function runs alone, the partition's mutants stand on the bar, and an RTL speed fix
        redraws the mutants of what it touches.
@@ -310,7 +310,7 @@ run.
      - medium
      - 106.2 pJ a cycle at both grades, 116.8 and 127.4 mW, in the power report's check.
      - ``make power-report``, ``make checks-1200-power``
-     - STATUS_S3
+     - open: the closing run reads 117.60 and 127.98 mW, 0.7% and 0.5% over, so the power report fails at both grades and the aim stays
    * - S4
      - CI checked only the 909 ps constraints while the layout is built against 833 ps.
      - medium
@@ -329,20 +329,20 @@ run.
      - high
      - Bumps are counted by whole pads on the die (ten by five), and the bump file is written again from the layout.
      - the sign-off's ``rebuilt`` and ``ir`` at ``fmu`` and ``fmu_1200``
-     - STATUS_G1
+     - closed: 50 bumps on the 499.8 um die, and ``rebuilt`` and ``ir`` pass at ``fmu`` and ``fmu_1200`` in the closing run
    * - G2
      - Nothing enforced flat hold of +4 ps at the fast corner: the flat check failed only below zero.
      - high
      - The flat check fails fast-corner hold under 4 ps, with a case that it must reject. The top repairs hold 6 ps past
        zero in its ECO stage.
      - ``make check-flat-timing`` at both grades
-     - STATUS_G2
+     - closed: flat hold +6.5 ps at the fast corner at both grades, and the case is rejected
    * - G3
      - The levels' 50 ps shares of skew were printed, never judged.
      - medium
      - The skew check fails a level over its share, with the case that it must reject.
      - ``make check-skew``
-     - STATUS_G3
+     - closed: partition 15.6 to 18.8 ps and top 41.6 to 45.0 ps at every corner, and both cases are rejected
    * - G4
      - The early-sink buffers of the ECO stage move single flops, so scan hops from their undelayed neighbours set the
        top's worst hold, and three partitions' pins take a buffer, which costs hold into them and setup out of them.
@@ -350,19 +350,19 @@ run.
      - The stage repairs hold after the balance, in its rounds on the extracted route, and the costs are measured in
        the run record of the layouts at 833 ps.
      - the top's ECO rounds; ``make check-flat-timing``
-     - STATUS_G4
+     - closed: the first ECO round read -2.7 ps of hold after the balance, and the rounds ended at +6.5 ps; top setup +20.8 ps at 833 ps
    * - G5
      - The plan gave no power budget at 1.2 GHz, and the power report's failing case was over both aims.
      - medium
      - The plan's power section gives the aim at each grade and what the speed cost.
      - ``make power-report`` at both grades
-     - STATUS_G5
+     - open: 0.7% and 0.5% over the aim; the plan and the closing record give the cost by class
    * - G6
      - The 1.80% aim of S1 stays unmet, and the plan named no grid change that costs the clock nothing.
      - medium
      - Open: the closer M7 straps broke the skew share again, and the grid is release 1.2's.
      - ``fmu_1200`` ir
-     - STATUS_G6
+     - open: 1.86% on VDD at 1.2 GHz
    * - G7
      - The figures of the layouts at 833 ps had no run record, and a commit message read a hold figure as setup.
      - medium

@@ -473,8 +473,10 @@ The M8 and M9 straps are already at the deck's width and wide-metal spacing. The
 which also carries the channel clock and the back row's buses. We tried closer M7 straps over a window of 32 um round
 the middle of each front-row partition, where the analysis feeds it: the top's tree then read 56 to 57 ps against the
 50 ps share, since the straps again took the clock's tracks. We kept release 1.2's grid. The first top at 833 ps read 1.76% (VDD) and 1.82% (VSS) at
-1.2 GHz, but on the bump file of release 1.2's die (review finding G1), so the closing run's figures stand for this
-layout. The aim of 1.80% stays open until a grid change is found that costs the clock nothing.
+1.2 GHz, but on the bump file of release 1.2's die (review finding G1). With the bumps mended, the closing run
+(``2026-12-26-release-1.3``) reads 1.86% (VDD) and 1.78% (VSS) at 1.2 GHz and the partition 0.41% and 0.39%, which
+added and scaled to 1.25 times full load is 2.84% and 2.71% of the 3% limit. The aim of 1.80% stays open on VDD until
+a grid change is found that costs the clock nothing.
 
 Power at both grades
 ~~~~~~~~~~~~~~~~~~~~
@@ -491,8 +493,12 @@ costs. These items of the new base cost power:
 - seven more clock gates at the output register, and 37 early-sink buffers in the top's tree
 - the hold repair 10 ps past zero in the partition and 6 ps past zero at the top
 
-The route stages still give setup slack past their margins back to power before hold repair. The closing run's power
-breakdown gives each class against release 1.2 (runs/power/).
+The route stages still give setup slack past their margins back to power before hold repair. The closing run reads
+117.60 mW at 909 ps and 127.98 mW at 833 ps, 106.9 and 106.6 pJ a cycle, so the aim is missed by 0.7% and 0.5%.
+Against release 1.2 at 909 ps the repair buffers took 0.55 mW more, the flops' data and outputs 0.49 mW, the SLVT
+cells' leakage 0.32 mW and the scan hops' buffers 0.28 mW, and the hold buffers 0.14 mW less (runs/power/). Giving
+back the top's setup slack past 8 ps instead of 15 ps gained nothing, since the partitions hold four fifths of the
+figure. The aim stays, and the trade is recorded.
 
 
 
