@@ -100,3 +100,27 @@ Not run
 
 - The own netlist simulations and the bench's assertions against surviving mutants ran at 909 ps only.
 - The sign-off's DRC ran on sampled windows of each die, as in every release.
+
+Release runs and hand-off
+-------------------------
+
+With the record committed (``e277053``), the four configurations were run again with ``--release`` on the same
+build, the partitions side by side and then the tops, on 7 cores each::
+
+    SIGNOFF PASS fmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fmu_part_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fmu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS fmu_1200: 31 passed; not applicable: frozen, antenna, faults
+
+Their record check found every figure within 2% of the record. They took 657, 649, 1,993 and 1,976 s.
+
+The first ``make handoff`` on that build stopped at the pin file: the committed doc/fmu_pins.csv still held release
+1.2's pin positions, and the die is now 499.8 um wide. ``make pin-file`` wrote it again from the layout (``6fa91b7``),
+and ``make handoff`` then passed on the same build in 596 s::
+
+    worst slack of build/handoff/fmu_func_1100.sdc: setup 98.8541 hold 6.4911, written from setup 98.8541 hold 6.4911
+    worst slack of build/handoff/fmu_func_1200.sdc: setup 22.8542 hold 6.4911, written from setup 22.8542 hold 6.4911
+    manifest: 19 files, commit 6fa91b77d52b29156fa515e1df24089d87840fcf
+
+The hand-off's fmu.gds carries the recorded SHA-256 (0f7af5aa...1825). CI's test on a clean clone of ``6fa91b7``
+passed 12 of 12 steps in 630 s.
