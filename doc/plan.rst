@@ -502,6 +502,178 @@ figure. The aim stays, and the trade is recorded.
 
 
 
+Release 1.4: power and IR recovery
+----------------------------------
+
+Release 1.4 is a new base of the same RTL, closed at 833 ps and signed off at both grades as release 1.3 was. It
+takes back the two aims that release 1.3 missed: full-load power of the standard cells and clock tree, and the top's
+drop at 1.2 GHz. Function, ports, budgets, outlines and the ID are unchanged, and no RTL changes.
+
+Power aim
+~~~~~~~~~
+
+Release 1.3 reads 117.60 mW at 909 ps and 127.98 mW at 833 ps, 106.9 and 106.6 pJ a cycle. We aim at 105.7 pJ or
+less at both grades, 116.3 mW and 126.8 mW, which leaves about half a picojoule under the power report's 106.2 pJ for
+a metal revision. The 909 ps grade binds: it needs 1.33 mW, the 833 ps grade 1.18 mW.
+
+Every figure below comes from ``make power-report`` and ``make power-breakdown`` on the same workload, so that the
+change by class and unit is exact. Release 1.3's are runs/power/breakdown-1.3-1100.txt and -1200.txt. The counts
+and arrivals were read on release 1.3's routed layouts, one corner a session, with the partition's constraints at
+833 ps.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 30 18
+
+   * - lever
+     - what it removes
+     - gain at 909 ps
+     - cost at 833 ps
+     - judged by
+   * - write clocks of the register files ahead of P3
+     - hold cells on the write data nets, 948 a partition
+     - 1.5 to 2.0 mW
+     - partition skew up to about 45 ps (slow); 30 ps of the write paths' 289 ps setup
+     - the tree's arrivals at the clock tree stage; hold cells, skew at every corner and the breakdown on the routed
+       partition
+   * - scan order by clock gate after the tree
+     - hold cells on scan hops, 806 a partition
+     - about 0.5 mW
+     - none on functional paths; hop wire about the same
+     - shift-mode hold cells on the routed partition, ``make check-scan``
+   * - SLVT cells back to LVT on the routed layout
+     - SLVT leakage, and SLVT's larger input and internal power
+     - 0.1 to 0.3 mW
+     - setup down to +10 ps in the router's timing, none below
+     - the power report on the routed layout
+   * - lanes on M7 (not taken)
+     - wire capacitance of the crossbar lanes
+     - under 1 mW
+     - M7 tracks over the front row, which the grid needs
+     - not built
+   * - clock tree structure (not taken)
+     - tree buffers
+     - not estimated
+     - both levels' skew shares, which are used up
+     - not built
+
+The three levers taken give 2.1 to 2.8 mW at 909 ps against the 1.33 mW needed, so the aim holds if any two of them
+deliver. None moves a flop, a clock gate or a port. The idle and quarter-load ratios (2.0% and 32.8% in release 1.3) fall
+slightly as full load falls and stay inside their 15% and 40%.
+
+Register files' write clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition has eight register files. Each has a read clock pin (``rclk``) and a write clock pin (``wclk``), and its
+view asks 50 ps of hold at every corner. The write data, address and enable come straight from P3's output
+registers (``p3_record``), whose clock-to-output at the fast corner is 25 to 61 ps. The tree builder hangs every
+macro clock pin level with P3 (mean of the ``wclk`` pins 0 to 4 ps after P3's median), so the router meets the write
+data's hold with delay cells: 948 a partition (379 BUFx2, 297 BUFx4, 124 HB1 and 148 HB2), up to 55 ps on a pin.
+They load the same nets as the write copy (``copy_record``), which is why the breakdown files their 3.2 mW under the
+write copy.
+
+We meet that hold by the clock instead. The ``wclk`` pins are taken off the tree before it is built and joined after
+it to a net that arrives ahead of P3. The ``rclk`` pins stay where the tree puts them, so P0's read address and the
+read data into P1 keep their timing, and only hold paths that end on ``wclk`` gain. Delaying P3's clock instead would
+move the hold to the P2 to P3 paths and take time from the bypass, the occupancy write and the scan hops into P3.
+
+With the write clock d ps early at the fast corner, the write data pins that the router must still repair (under
++10 ps) fall from 456 of 512 at d = 0 to 296 at 15 ps, 174 at 20 ps and none at 36 ps. The tree's delays are 1.75
+times longer at the slow corner, and there the offset widens the partition's skew, which must stay inside its 50 ps
+share with the tree's own spread (16.5 to 18.8 ps over flops and macros). The latest flop arrives 185.0 ps at the
+slow corner, so ``wclk`` may come no earlier than about 140 ps there, 33 ps ahead of P3's median. We size the offset
+at about 30 ps at the slow corner, which gives about 17 ps at the fast corner, keep the partition's skew at 45 ps or
+less at every corner, and let hold repair take the rest. That removes about two thirds of the cells. The leaf
+buffers' input nets, which arrive 32 to 46 ps ahead at the slow corner, are a little too early, so the clock tree
+script builds the branch for the offset and reports the arrivals at every corner. The write paths have 289 to 299 ps
+of setup at 833 ps, so the offset costs no setup, and hold on the write address and enable gains with the data.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched by location after global placement. Of 3,343 hops in a partition, 1,590 cross from one clock
+gate's group to another's, and they carry 785 of the 795 hold cells on flop-to-flop hops. Inside one gate the common
+clock path reaches the gate, so the derates on the unshared tree do not count; across gates they count on 60 to 70 ps
+of tree, and the router pads the hop. The arrival difference and the hop length matter little (a partition's flops
+arrive within 15 ps, and hops are 2.2 um at the median).
+
+After the tree we stitch again: each gate group's flops in order of nearest neighbour, groups joined in order of
+falling mean arrival, and the sequence cut into eight chains of at most 500 flops. A trial on release 1.3's
+placement leaves 24 hops across groups (from 1,590) and about 45 hold cells on hops (from 806), with 7,551 um of hop
+wire (from 8,605). The chains keep their ports and scan flops, and the scan shift through the final netlist
+(``make check-scan``) must pass.
+
+SLVT swap
+~~~~~~~~~
+
+After routing, and after the top's ECO stage, a scripted stage swaps SLVT cells to the LVT cell of the same footprint
+where the routed slack at 833 ps allows, and keeps at least 10 ps of setup at the slow corner in the router's timing.
+Sign-off read the top's setup about 2 ps and the partition's hold about 3 ps worse than the router in release 1.3, and
+10 ps covers both. The stage leaves spare cells, tie cells and every clock cell alone, the top's ten SLVT clock gates
+among them. A swap slows a cell, so hold does not get worse, and it needs no new wires, only a new GDS.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+The top's repair buffers take 10.9 mW, 6.0 of them on the crossbar and transport lanes. The lanes to the partitions'
+inputs run 169 um at the median and 370 um at most, with 7.5 repeaters per mm, and about 31% of their length is on M4
+(20.3 ohm and 0.17 fF a micron), 13% on M6 and 13% on M7 (12.5 ohm and 0.13 fF). Their power is mostly the switched
+wire, and only M7 has less capacitance than the layers used now, by about a fifth. Moving the long lanes to M7 would
+save under 1 mW and needs the M7 tracks over the front row and in the channels, which the back row's buses and the
+channels' clock already fill and the grid work below needs. We leave it for a later release.
+
+The flops' clock pins (26.2 mW) are set by the flop count. The tree buffers (20.1 mW) could be fewer with larger
+fanout, but both levels' skew shares are used up (the partition's by the write clock offset, the top's at 41.6 to
+45.0 ps), so we keep both trees as the tree builder makes them.
+
+Top grid at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 reads 1.86% (VDD) and 1.78% (VSS) at the top at 1.2 GHz, against our aim of 1.80% on each rail. The
+power work does not help: each partition draws about 70 mW in the top's IR run, most of it in its register files,
+and the aim's 1.3 mW moves the drop by about 0.01 points. The whole gain must come from the grid.
+
+The worst VDD point is not a partition feed. It is a clock buffer (BUFx12f) at the far end of a row in the channel
+between the third and fourth front partitions. Each channel row reaches M7 through one stack a net, on the core strap
+at its west end, and the buffer's current runs 6.6 um of 0.018 um rails (about 28 ohm a micron) to it, 6.5 mV of the
+13.0 mV there. The next points are the feeds of the first and third front partitions, 12.25 mV (1.75%) on VDD and
+12.48 mV (1.78%) on VSS, whose feed columns lie 4 to 7 um from the nearest M7 strap of their net.
+
+M7 cannot widen (0.544 um is the widest in the layer's width table), and the V6, V7 and V8 arrays already fill their
+crossings. Over the front row the channels' M7 tracks are full, with the clock on 45 to 79 tracks of each channel's
+183, while the middle of every front partition is nearly empty: the buses and the clock use the tracks within about
+15 um of the channels and the clock trunks at 205 to 235 um and 276 to 304 um. The attempts, in order, each judged by
+the drop of the sign-off's power and IR run of ``fmu_1200`` and by ``make check-skew`` at every corner on the routed
+and balanced top (the share at 45 ps or less):
+
+1. Feed each channel row from both ends without M7: join the rails of each channel's rows at their far ends with a
+   lower-layer strap of each net, so that a heavy cell at a row's end draws through its neighbours' rails too.
+2. One more M7 pair over the middle of each front partition, on tracks that the buses and clock do not use, which
+   shortens the M6 run to each partition's feed.
+3. The channels' M7 straps placed so that both ends of every row lie within about 4 um of a stack of each net.
+
+The first attempt alone would leave 1.75% and 1.78%. A drop from a placed layout may rule an attempt out, but its
+skew counts only once routed and balanced, since both grids that broke the share did so only after routing. Three
+attempts that miss leave the aim open with the best figure, and the locked 1.9% is never exceeded.
+
+Other items
+~~~~~~~~~~~
+
+- The top's timing model carries the block's least period at each corner, the larger of the top's own and the
+  partition view's, and ``make check-model`` fails a model whose arc is under it (release 1.3's model read 763.7 ps
+  where the partitions need 809.3 ps).
+- Each own netlist simulation and the mutant assertions say whether their result depends on the period, and those
+  that do run at both grades in ``make signoff``.
+- The pin file is written from the new base before the closing run.
+- The five undecided mutants stay listed.
+
+The closing run builds the new base once from a fresh clone and an empty build folder, at 833 ps with four threads,
+and signs it off at both grades.
+
+
 Clocks, resets and modes
 ------------------------
 
