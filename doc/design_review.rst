@@ -375,3 +375,56 @@ run.
      - Reworded: 76 ps for flop-to-flop paths, 38 ps pin to register and 46 ps register to pin.
      - reading
      - closed
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base of release 1.3's RTL, which takes back full-load power and the top's drop at 1.2 GHz. T1 to
+T5 came from a review of the job's draft by a reviewer who had no part in it, before the plan (`Release 1.4: power
+and IR recovery` in the plan) and before any layout. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The hold lever delayed the wrong registers: clocking the write copy later saves nothing, since the hold cells
+       sit on P3's output nets, and delaying P3 moves the hold to the P2 to P3 paths.
+     - high
+     - The register files' write clock pins come ahead of P3 by an offset built in the clock tree script, sized at the
+       fast corner and budgeted at the slow one inside the partition's 50 ps share. The read clock pins stay.
+     - the partition's routed skew at every corner (``make check-skew``), its count of hold cells on the write data
+       nets, and ``make power-breakdown``
+     - open
+   * - T2
+     - Grid attempts were to be judged for skew at the clock tree stage, before the fault can show.
+     - high
+     - A drop may be read on a placed layout, but each attempt's skew share counts only on the routed and balanced top.
+     - each grid attempt's ``make check-skew`` at every corner, and ``fmu_1200`` ir
+     - open
+   * - T3
+     - The power savings were counted on to lower the top's drop.
+     - medium
+     - The plan counts no power on the drop (about 0.01 points); the grid must give the whole gain.
+     - the grid attempts' IR runs
+     - open
+   * - T4
+     - Scan order by placement is what the flow already does, so it would save nothing.
+     - medium
+     - The chains are stitched again after the tree, each clock gate's group together and groups in order of falling
+       arrival, within 500 flops a chain.
+     - the count of hold cells on scan hops on the routed layout, the breakdown's scan-hop class, ``make check-scan``
+     - open
+   * - T5
+     - A slack-driven SLVT swap down to 0 ps keeps no margin for the sign-off's differences, and would take the tied
+       SLVT spares.
+     - medium
+     - The swap stops at 10 ps of setup at 833 ps in the router's timing, and leaves spare, tie and clock cells alone.
+     - the closing run's setup at both levels and flat, the spare-cell count, and ``make power-report``
+     - open
