@@ -8,7 +8,7 @@ PART_FINAL   = $(BUILD)/fmu_part/final/final.v
 PART_SPEF    = $(BUILD)/fmu_part/final/fmu_part.spef
 TOP_FINAL    = $(firstword $(wildcard $(BUILD)/fmu/final/final.v) $(BUILD)/fmu/place/placed.v)
 TOP_SPEF     = $(wildcard $(BUILD)/fmu/final/fmu.spef)
-PART_CHAINS  = $(BUILD)/fmu_part/place/scan_chains.txt
+PART_CHAINS  = $(BUILD)/fmu_part/cts/scan_chains.txt
 TOP_CHAINS   = $(BUILD)/fmu/place/scan_chains.txt
 
 SCAN_DIR     = $(BUILD)/checks_scan

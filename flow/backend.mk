@@ -22,7 +22,7 @@ endef
 PART_SDCS = $(wildcard constraints/fmu_part/*.sdc)
 
 # CLOCK TREE, ROUTING AND FINAL DATABASE
-$(eval $(call backend_stage,cts,cts,cts,$(PART)/place/placed.odb $(PART_SDCS)))
+$(eval $(call backend_stage,cts,cts,cts,$(PART)/place/placed.odb $(PART_SDCS) flow/fmu_part/scan_order.tcl))
 $(eval $(call backend_stage,route,routed,route,$(PART)/cts/cts.odb $(PART_SDCS)))
 $(eval $(call backend_stage,final,final,finish,$(PART)/route/routed.odb flow/fmu_part/final_report.tcl $(PART_SDCS)))
 

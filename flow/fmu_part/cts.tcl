@@ -51,6 +51,26 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 # again now that the tree exists.
 set ::clock_tree_built 1
 read_constraints $constraints
+
+# SCAN ORDER BY CLOCK GATE
+# A scan hop between two gates' branches shares only the root of the tree, so
+# the derates on both branches stay in its hold check, and in release 1.3 hold
+# repair put about 800 cells a partition on such hops. The chains are stitched
+# again gate by gate now that clock arrivals are known. The order holds hops
+# between gates to flops clocked 5 ps earlier where it can, and shortens each
+# gate's path by reversals of up to 200 flops.
+source $flow/common/scan.tcl
+source $flow/fmu_part/scan_order.tcl
+estimate_parasitics -placement
+set scan_report [order_scan_by_gate $scan_first_bit $scan_chains $scan_limit fast 5.0 200]
+check_scan_chains $scan_report
+file mkdir $stage_dir/cts
+set channel [open $stage_dir/cts/scan_chains.txt w]
+foreach chain $scan_report {
+  puts $channel [join $chain "  "]
+}
+close $channel
+
 # Hold waits for global routing, since the placement estimates read it worse
 # and padded paths that met once routed.
 estimate_parasitics -placement
