@@ -25,7 +25,7 @@ vars = { CORE_PERIOD_PS = "833" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and chains stitched after global placement and again by clock gate after the clock tree"
 
 [[timing.port]]
 name = ["*"]
