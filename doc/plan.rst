@@ -1191,6 +1191,11 @@ Test
   (partition p on bits 8p to 8p+7, the top on bits 64 to 77). The ``clk_reg`` flops form one of the top's chains.
 - Flops are swapped to SDFH after the floorplan and stitched by location after the first global placement, by the
   project's database scripts.
+- In each partition the clock tree stage stitches the chains again. Each chain starts at the flop nearest its scan
+  input and takes its share of the flops one clock gate at a time, so that nearly every hop shares that gate's branch
+  of the tree and needs no hold cells in shift. A hop from one gate to the next goes to a flop clocked at least 5 ps
+  earlier where one is left. The stage traces every chain from its ports and writes the chain record that the scan
+  shift check reads.
 - Clock gates take ``scan_en`` on their test pin, and ``scan_en`` is buffered as a tree.
 - The reset synchronizers are bypassed by ``scan_mode`` and kept out of the chains. Their flops have an asynchronous
   reset, for which ASAP7 has no scan flop, and the bypass lets the tester hold all resets through the pins during shift
