@@ -606,6 +606,11 @@ placement leaves 24 hops across groups (from 1,590) and about 45 hold cells on h
 wire (from 8,605). The chains keep their ports and scan flops, and the scan shift through the final netlist
 (``make check-scan``) must pass.
 
+The first layout of this order missed shift-mode hold on one port hop (-13.4 ps at the slow corner), since cutting
+one sequence started a chain 67 um from its ``scan_in`` port. Each chain is therefore grown from its own port: it
+starts at the free flop nearest the port, takes a gate's flops by nearest neighbour, and goes on to the nearest
+free flop of a gate clocked at least 5 ps earlier where there is one (run record ``2026-12-27-scan-order``).
+
 SLVT swap
 ~~~~~~~~~
 
