@@ -591,6 +591,14 @@ buffers' input nets, which arrive 32 to 46 ps ahead at the slow corner, are a li
 script builds the branch for the offset and reports the arrivals at every corner. The write paths have 289 to 299 ps
 of setup at 833 ps, so the offset costs no setup, and hold on the write address and enable gains with the data.
 
+As built, the clock tree script takes each ``wclk`` pin's leaf buffer off the tree once the tree is built, places it
+under its pin, and feeds the eight leaves from the root's net through one buffer whose size it picks at the slow
+corner (BUFx8 on the first layout). The branch is mostly wire, which does not speed up at the fast corner as cells
+do, so the lead came to 31.8 ps at the slow corner but only 11.4 ps at the fast one, and 194 hold cells stay on the
+write data nets (run record ``2026-12-27-write-clocks``). The slow corner's skew (44.5 ps) leaves no room for more.
+Hanging the write clocks higher in the tree, or giving them pin latencies, moved the read clocks and flops or took 95
+more tree buffers, and was not routed.
+
 Scan order
 ~~~~~~~~~~
 
