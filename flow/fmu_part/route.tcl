@@ -60,6 +60,10 @@ repair_timing -recover_power 100
 # weakest delay cell's slew, which the first design repair never saw, so the
 # design rules are repaired once more.
 repair_design
+# That repair can upsize a scan input's port buffer on a hop whose hold was
+# just met, which left -15.6 ps on the first layout with chains stitched by
+# clock gate, so hold is repaired once more after it.
+repair_hold -setup_margin 5 -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement -verbose
