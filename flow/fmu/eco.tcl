@@ -88,14 +88,15 @@ proc placed_cells {} {
 # CLOCK BALANCE
 # The tree builder balances on its own estimate, and once routed a few leaf
 # clusters of the top's flops clock well after the rest. On the extracted
-# route, at the fast corner, where the top's share is tightest, every flop
-# clocked more than balance_window ps after the earliest one marks its clock
-# path. The BUFx4, BUFx6f and BUFx8 buffers on such paths, from the leaf up
-# to the first buffer that also drives an early flop's branch, become BUFx12f,
-# so that
-# the late clusters come earlier and no early one moves. Upsized buffers are
-# legalized with the other cells locked, and their nets routed again.
-set balance_window 42.0
+# route every flop clocked more than late_window ps after the median flop at
+# the slow or the fast corner marks its clock path. The BUFx4, BUFx6f and BUFx8
+# buffers on such paths, from the leaf up to the first buffer that also drives
+# an early flop's branch, become BUFx12f, so that the late clusters come earlier
+# and no early one moves. Upsized buffers are legalized with the other cells
+# locked, and their nets routed again. A window taken at the fast corner alone
+# left crossbar flops 33 ps after the median at the slow corner, and 51.4 ps of
+# skew there, once the partitions' write clocks came ahead of their flops.
+set late_window 24.0
 
 proc clock_driver {iterm} {
   set net [$iterm getNet]
@@ -120,19 +121,27 @@ proc clock_input {inst} {
 }
 
 extract_for_eco $out 0 $corners
-set arrivals {}
-foreach pin [register_clock_pins clk_core] {
-  lassign [rising_arrival $pin fast clk_core] early late
-  lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+set late_pins [dict create]
+set late_medians {}
+foreach corner {slow fast} {
+  set times {}
+  foreach pin [register_clock_pins clk_core] {
+    lassign [rising_arrival $pin $corner clk_core] early late
+    lappend times [list [expr {($early + $late) / 2.0}] $pin]
+  }
+  set median [lindex [lsort -real [lmap time $times {lindex $time 0}]] [expr {[llength $times] / 2}]]
+  lappend late_medians [format "%s %.1f" $corner $median]
+  foreach time $times {
+    if {[lindex $time 0] > $median + $late_window} {
+      dict set late_pins [get_full_name [lindex $time 1]] 1
+    }
+  }
 }
-set arrivals [lsort -real -index 0 $arrivals]
-set earliest [lindex $arrivals 0 0]
 set late_buffers [dict create]
 set early_buffers [dict create]
-foreach arrival $arrivals {
-  lassign $arrival time pin
+foreach pin [register_clock_pins clk_core] {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  set kind [expr {$time > $earliest + $balance_window ? "late" : "early"}]
+  set kind [expr {[dict exists $late_pins [get_full_name $pin]] ? "late" : "early"}]
   set driver [clock_driver [$inst findITerm CLK]]
   while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
     dict set ${kind}_buffers [$driver getName] $driver
@@ -154,14 +163,8 @@ dict for {name inst} $late_buffers {
     lappend upsized $inst
   }
 }
-set late_flops 0
-foreach arrival $arrivals {
-  if {[lindex $arrival 0] > $earliest + $balance_window} {
-    incr late_flops
-  }
-}
-set line [format "clock balance: earliest flop %.1f ps at the fast corner, %d flops over %.0f ps later, %d buffers upsized: %s" \
-  $earliest $late_flops $balance_window [llength $upsized] [join [lmap inst $upsized {$inst getName}] {, }]]
+set line [format "clock balance: median flop %s ps, %d flops over %.0f ps later, %d buffers upsized: %s" \
+  [join $late_medians {, }] [dict size $late_pins] $late_window [llength $upsized] [join [lmap inst $upsized {$inst getName}] {, }]]
 puts $line
 set log [list $line]
 
