@@ -1,4 +1,4 @@
-.PHONY: cts-part route-part gds-part views-part
+.PHONY: cts-part route-part vt-swap-part gds-part views-part
 
 # CORNER LIBRARIES
 # Every flavour of one corner, in the order that the placement stages read them.
@@ -21,15 +21,17 @@ endef
 
 PART_SDCS = $(wildcard constraints/fmu_part/*.sdc)
 
-# CLOCK TREE, ROUTING AND FINAL DATABASE
+# CLOCK TREE, ROUTING, THRESHOLD VOLTAGE SWAP AND FINAL DATABASE
 $(eval $(call backend_stage,cts,cts,cts,$(PART)/place/placed.odb $(PART_SDCS)))
 $(eval $(call backend_stage,route,routed,route,$(PART)/cts/cts.odb $(PART_SDCS)))
-$(eval $(call backend_stage,final,final,finish,$(PART)/route/routed.odb flow/fmu_part/final_report.tcl $(PART_SDCS)))
+$(eval $(call backend_stage,vt_swap,vt_swap,vt_swap,$(PART)/route/routed.odb $(PART_SDCS)))
+$(eval $(call backend_stage,final,final,finish,$(PART)/vt_swap/vt_swap.odb flow/fmu_part/final_report.tcl $(PART_SDCS)))
 
 $(PART)/final/final.def $(PART)/final/final.v $(PART)/final/fmu_part.spef: $(PART)/final/final.odb
 
 cts-part: $(PART)/cts/cts.odb
 route-part: $(PART)/route/routed.odb
+vt-swap-part: $(PART)/vt_swap/vt_swap.odb
 
 # GDS AND PICTURE
 # The DEF is written in the same session as the final database, so these rules
@@ -82,7 +84,7 @@ views-part: $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).li
 # TOP
 # The top goes on from its placement through the same stages. Every top stage
 # reads the partition's abstract and its timing views, one per corner.
-.PHONY: cts-top route-top eco-top gds-top views-top
+.PHONY: cts-top route-top eco-top vt-swap-top gds-top views-top
 
 PART_VIEW_FILES = $(PART)/views/fmu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/fmu_part_$(corner).lib)
 TOP_SDCS        = $(wildcard constraints/fmu/*.sdc)
@@ -103,17 +105,19 @@ $(TOP)/$(1)/$(2).odb: $(TOP)/$(1)/$(2).stamp
 	  { grep -v '^read ' $(TOP)/$(1)/$(3).log | tail -20; exit 1; }
 endef
 
-# CLOCK TREE, ROUTING AND FINAL DATABASE
+# CLOCK TREE, ROUTING, ECO, THRESHOLD VOLTAGE SWAP AND FINAL DATABASE
 $(eval $(call top_stage,cts,cts,cts,$(TOP)/place/placed.odb $(TOP_SDCS)))
 $(eval $(call top_stage,route,routed,route,$(TOP)/cts/cts.odb flow/fmu/routing.tcl $(TOP_SDCS)))
 $(eval $(call top_stage,eco,eco,eco,$(TOP)/route/routed.odb flow/fmu/routing.tcl $(TOP_SDCS)))
-$(eval $(call top_stage,final,final,finish,$(TOP)/eco/eco.odb $(TOP_SDCS)))
+$(eval $(call top_stage,vt_swap,vt_swap,vt_swap,$(TOP)/eco/eco.odb $(TOP_SDCS)))
+$(eval $(call top_stage,final,final,finish,$(TOP)/vt_swap/vt_swap.odb $(TOP_SDCS)))
 
 $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/fmu.spef: $(TOP)/final/final.odb
 
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/routed.odb
 eco-top: $(TOP)/eco/eco.odb
+vt-swap-top: $(TOP)/vt_swap/vt_swap.odb
 
 # GDS AND PICTURE
 # The partitions are streamed from their own GDS, which brings the register

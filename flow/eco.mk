@@ -93,7 +93,7 @@ $(ECO_TOP)/final/final.stamp: flow/fmu/finish.tcl $(TOP_SCRIPTS) $(ECO_TOP_PART_
 
 $(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/final.stamp
 	@echo "fmu: revision final"
-	@$(BACKEND_ENV) $(ECO_ENV_fmu) $(PNR) flow/fmu/finish.tcl > $(ECO_TOP)/final/finish.log 2>&1 || \
+	@$(BACKEND_ENV) $(ECO_ENV_fmu) FINAL_SOURCE=$(ECO_TOP)/eco/eco.odb $(PNR) flow/fmu/finish.tcl > $(ECO_TOP)/final/finish.log 2>&1 || \
 	  { grep -v '^read ' $(ECO_TOP)/final/finish.log | tail -20; exit 1; }
 
 $(ECO_TOP)/final/final.def $(ECO_TOP)/final/final.v $(ECO_TOP)/final/fmu.spef: $(ECO_TOP)/final/final.odb

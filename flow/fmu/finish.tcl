@@ -23,7 +23,8 @@ foreach corner $corners {
 }
 set_thread_count $::env(THREADS)
 
-load_stage $stage_dir/eco/eco.odb
+# A metal revision's final stage starts from its own ECO database, given as FINAL_SOURCE.
+load_stage [env_or FINAL_SOURCE $stage_dir/vt_swap/vt_swap.odb]
 set ::clock_tree_built 1
 read_constraints $constraints
 set_layer_parasitics

@@ -22,7 +22,7 @@ foreach corner $corners {
 }
 set_thread_count $::env(THREADS)
 
-load_stage $stage_dir/route/routed.odb
+load_stage $stage_dir/vt_swap/vt_swap.odb
 set ::clock_tree_built 1
 read_constraints $constraints
 set_layer_parasitics
