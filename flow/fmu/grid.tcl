@@ -63,6 +63,132 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# CHANNEL ROW ENDS
+# A channel row reaches M7 through one stack a net, where a core strap crosses
+# it, and at 1.2 GHz the top's worst drop was a BUFx12f at the far end of such
+# a row, on 6.6 um of 0.018 um rail from its stack. Where a row end lies more
+# than a quarter of the M7 pitch from the nearest stack of a net, an M3 strap
+# of that net over the end cap cells joins the ends of all its rails in the
+# channel, so that a heavy cell there draws through its neighbours' rails too.
+set tech [ord::get_db_tech]
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set join_via [$tech findVia VIA23]
+set join_half_width [expr {[$m3 getWidth] / 2}]
+foreach box [$join_via getBoxes] {
+  if {[$box getTechLayer] eq $m3} {
+    set via_half_height [$box yMax]
+  }
+}
+set join_reach [dbu [expr {[dict get $strap_m7 -pitch] / 4}]]
+set cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set m3_tracks [[$block findTrackGrid $m3] getGridX]
+
+set partition_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partition_columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set partition_columns [lsort -unique -integer -index 0 $partition_columns]
+set channels {}
+foreach left [lrange $partition_columns 0 end-1] right [lrange $partition_columns 1 end] {
+  lappend channels [list [lindex $left 1] [lindex $right 0]]
+}
+if {[llength $channels] == 0} {
+  error "no channels between the partition columns"
+}
+
+set joins 0
+foreach channel $channels {
+  lassign $channel channel_x1 channel_x2
+
+  # Runs of abutting rows inside the channel, one each side of the horizontal channel.
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2} {
+      lappend spans [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set runs {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y1 y2 x1 x2
+    if {[llength $runs] > 0 && [lindex $runs end 1] == $y1} {
+      lassign [lindex $runs end] run_y1 run_y2 run_x1 run_x2
+      lset runs end [list $run_y1 $y2 [expr {min($run_x1, $x1)}] [expr {max($run_x2, $x2)}]]
+    } else {
+      lappend runs $span
+    }
+  }
+
+  foreach run $runs {
+    lassign $run run_y1 run_y2 run_x1 run_x2
+    foreach end {west east} row_end [list $run_x1 $run_x2] {
+      # Two tracks over the end cap: VDD on the inner one, VSS on the outer.
+      set cap_tracks {}
+      foreach x $m3_tracks {
+        if {$x - $join_half_width >= min($row_end, $row_end + ($end eq "west" ? $cap_width : -$cap_width)) &&
+            $x + $join_half_width <= max($row_end, $row_end + ($end eq "west" ? $cap_width : -$cap_width))} {
+          lappend cap_tracks $x
+        }
+      }
+      if {[llength $cap_tracks] < 2} {
+        error [format "fewer than two M3 tracks over the %s end caps of the channel at %.3f um" $end [microns $channel_x1]]
+      }
+      if {$end eq "west"} {
+        set track [dict create VDD [lindex $cap_tracks end] VSS [lindex $cap_tracks 0]]
+      } else {
+        set track [dict create VDD [lindex $cap_tracks 0] VSS [lindex $cap_tracks end]]
+      }
+
+      foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set x [dict get $track $net_name]
+        set stacks {}
+        set rails {}
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y < $run_y1 || $y > $run_y2} {
+              continue
+            }
+            if {[$box isVia]} {
+              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+              set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+              if {[$via getBottomLayer] eq $m2 && $centre >= $run_x1 && $centre <= $run_x2} {
+                lappend stacks $centre
+              }
+            } elseif {[$box getTechLayer] eq $m2 && [$box xMin] <= $x - $join_half_width && [$box xMax] >= $x + $join_half_width} {
+              lappend rails $y
+            }
+          }
+        }
+        if {[llength $stacks] == 0} {
+          error [format "no %s stack on the channel rows at %.3f um" $net_name [microns $channel_x1]]
+        }
+        set distance [tcl::mathfunc::min {*}[lmap stack $stacks {expr {abs($stack - $row_end)}}]]
+        if {$distance <= $join_reach} {
+          continue
+        }
+
+        set rails [lsort -integer -unique $rails]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $m3 [expr {$x - $join_half_width}] [expr {[lindex $rails 0] - $via_half_height}] \
+          [expr {$x + $join_half_width}] [expr {[lindex $rails end] + $via_half_height}] STRIPE
+        foreach y $rails {
+          odb::dbSBox_create $swire $join_via $x $y STRIPE
+        }
+        incr joins
+        puts [format "channel %.3f-%.3f, rows %.2f-%.2f: %s joined at the %s end (%.3f um), %.2f um from its nearest stack, %d rails" \
+          [microns $channel_x1] [microns $channel_x2] [microns $run_y1] [microns $run_y2] $net_name $end [microns $x] \
+          [microns $distance] [llength $rails]]
+      }
+    }
+  }
+}
+puts "channel row ends: $joins joins"
+
 # BUMPS
 # One 50 um grid over the die, VDD and VSS alternating as a checkerboard.
 # Each bump feeds the M9 straps of its net under its pad, along the pad's
