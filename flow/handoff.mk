@@ -157,7 +157,7 @@ HANDOFF_REMARKS += \
 else
 HANDOFF_REMARKS += \
   --remark "Revision: the base of release 1.3, ID 0x464D5502." \
-  --remark "Speed grades: one layout serves 1.1 GHz and 1.2 GHz. Both grades share every file but the SDC pairs, and the timing models' minimum-period arcs give the least period of each level at each corner."
+  --remark "Speed grades: one layout serves 1.1 GHz and 1.2 GHz. Both grades share every file but the SDC pairs. The minimum-period arcs of fmu's timing models give the block's least period at each corner, partitions included, and those of fmu_part's models the partition's."
 endif
 
 handoff: handoff-gds handoff-views handoff-sdc handoff-pins
@@ -169,17 +169,21 @@ handoff-eco:
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco
 
 # TIMING MODEL AGAINST FLAT TIMING
-# One timer session for each corner, one after another, since each holds the flat design. The
-# case copies a few pins of the slow model with one arc moved by 20 ps, which must be rejected.
+# One timer session for each corner, one after another, since each holds the flat design. Each
+# port figure passes within 2% or 3 ps, whichever is larger. The minimum-period arc of each clock
+# must give the block's least period, partitions included, within 1 ps, and fails under it. Each
+# case copies a few pins of the slow model with one arc altered, which the check must reject and
+# nothing else that it passed in the model itself.
 MODEL_CORNERS = slow typical fast
 MODEL_WORK    = $(CHECKS)/model
-MODEL_CASE    = $(CASES)/model_check_shift.txt
+MODEL_CASES   = $(CASES)/model_check_shift.txt $(CASES)/model_check_period.txt
 MODEL_VIEWS  ?= $(TOP)/views
 
 # $(1) corner, $(2) corner before it
 define model_session
 $(MODEL_WORK)/flat_$(1).txt: checks-always | $(if $(2),$(MODEL_WORK)/flat_$(2).txt)
 	@mkdir -p $$(@D)
+	@rm -f $$@
 	@echo "model check: flat timing at $(1)"
 	@CORE_PERIOD_PS=$$(CHECK_PERIOD_PS) MODEL_CORNER=$(1) MODEL_FIGURES=$$@ MODEL_LIBS="$$(call corner_libs,$$(corner_code_$(1)))" MODEL_MACRO_LIB=$(FLAT_MACRO_LIB) \
 	  MODEL_SDC=constraints/fmu/func.sdc MODEL_TOP=fmu MODEL_PART_MODULE=fmu_part MODEL_PARTITIONS=8 \
@@ -193,18 +197,22 @@ $(eval $(call model_session,typical,slow))
 $(eval $(call model_session,fast,typical))
 
 check-model: $(foreach corner,$(MODEL_CORNERS),$(MODEL_WORK)/flat_$(corner).txt)
-	@python3 scripts/model_check.py case --corner slow --model $(MODEL_VIEWS)/fmu_slow.lib --case $(MODEL_CASE) \
-	  --out $(MODEL_WORK)/case.lib > $(MODEL_WORK)/case.expect
-	@python3 scripts/model_check.py compare --excerpt --model $(MODEL_WORK)/case.lib --flat $(MODEL_WORK)/flat_slow.txt \
-	  --report $(MODEL_WORK)/case.rpt > $(MODEL_WORK)/case.log; status=$$?; \
-	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(MODEL_WORK)/case.log)" = 1 ] && \
-	   grep '^FAIL' $(MODEL_WORK)/case.log | grep -qF "$$(cat $(MODEL_WORK)/case.expect)"; then \
-	  echo "the model check rejects $(MODEL_CASE): $$(grep '^FAIL' $(MODEL_WORK)/case.log)"; \
-	else echo "the model check did not reject $(MODEL_CASE) as expected, see $(MODEL_WORK)/case.log"; exit 1; fi
 	@failed=0; \
 	for corner in $(MODEL_CORNERS); do \
 	  python3 scripts/model_check.py compare --model $(MODEL_VIEWS)/fmu_$$corner.lib --flat $(MODEL_WORK)/flat_$$corner.txt \
-	    --report $(MODEL_WORK)/compare_$$corner.rpt || failed=$$((failed + 1)); \
+	    --report $(MODEL_WORK)/compare_$$corner.rpt > $(MODEL_WORK)/compare_$$corner.log || failed=$$((failed + 1)); \
+	  cat $(MODEL_WORK)/compare_$$corner.log; \
+	done; \
+	for case in $(MODEL_CASES); do \
+	  stem=$(MODEL_WORK)/case_$$(basename $$case .txt); \
+	  python3 scripts/model_check.py case --corner slow --model $(MODEL_VIEWS)/fmu_slow.lib --case $$case \
+	    --out $$stem.lib > $$stem.expect || { cat $$stem.expect; exit 1; }; \
+	  python3 scripts/model_check.py compare --excerpt --model $$stem.lib --flat $(MODEL_WORK)/flat_slow.txt \
+	    --report $$stem.rpt > $$stem.log; status=$$?; \
+	  grep '^FAIL' $$stem.log | grep -vxF -f <(grep '^FAIL' $(MODEL_WORK)/compare_slow.log) > $$stem.new; \
+	  if [ $$status -eq 1 ] && [ "$$(wc -l < $$stem.new)" = 1 ] && grep -qF "$$(cat $$stem.expect)" $$stem.new; then \
+	    echo "the model check rejects $$case: $$(cat $$stem.new)"; \
+	  else echo "the model check did not reject $$case as expected, see $$stem.log"; exit 1; fi; \
 	done; \
 	echo "model check: $$(( $(words $(MODEL_CORNERS)) - failed )) of $(words $(MODEL_CORNERS)) corners within tolerance"; \
 	test $$failed -eq 0

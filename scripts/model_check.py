@@ -6,6 +6,7 @@ import sys
 
 TOLERANCE_SHARE = 0.02
 TOLERANCE_FLOOR = 3.0                  # ps
+PERIOD_TOLERANCE = 1.0                 # ps, on the minimum period
 
 KINDS = {
     "setup_rising": "setup",
@@ -159,7 +160,10 @@ def pins_of(cell):
 
 
 def model_figures(path, load):
-    """{(port, clock, edge, kind): ps}, clock insertion {(clock, min|max, edge): ps} and port sets."""
+    """{(port, clock, edge, kind): ps}, clock insertion {(clock, min|max, edge): ps} and port sets.
+
+    The minimum period of a clock pin stands under the kind min_period, with the edge '-'.
+    """
     text = open(path).read()
     library = parse_liberty(text).children[0]
     if library.attributes.get("time_unit") != "1ps":
@@ -183,6 +187,13 @@ def model_figures(path, load):
         for timing in pin.find("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin", "")
+            if timing_type == "minimum_period":
+                key = (pin.name, clock, "-", "min_period")
+                values = [Table(table, templates).at(point) for table in timing.children if table.kind in EDGES]
+                if not values or key in figures:
+                    raise ValueError(f"{path}: the minimum period arc of {clock} on {pin.name} is not one pair of tables")
+                figures[key] = max(values)
+                continue
             for table in timing.children:
                 if table.kind not in EDGES:
                     continue
@@ -219,6 +230,9 @@ def flat_figures(path):
             load = float(words[1])
         elif words[0] == "period":
             pass
+        elif words[0] == "least_period" and len(words) == 4:
+            _, port, value = words[1:]
+            figures[(port, port, "-", "min_period")] = float(value)
         elif words[0] == "unbudgeted":
             unbudgeted.add(words[1])
         elif words[0] in ("input", "output") and len(words) == 6:
@@ -230,6 +244,8 @@ def flat_figures(path):
             raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
     if corner is None or late_derate is None or load is None or not ended:
         raise ValueError(f"{path}: no corner, derate, load or end line, so the session did not finish")
+    if not any(key[3] == "min_period" for key in figures):
+        raise ValueError(f"{path}: no least period, so the session was not run by this check's script")
     return corner, late_derate, load, unbudgeted, figures
 
 
@@ -251,8 +267,15 @@ def compare(model, flat, ports, unbudgeted):
         if measured is None:
             rows.append((key, modelled, None, None, "no path in the flat timing"))
             continue
-        tolerance = max(TOLERANCE_SHARE * abs(measured), TOLERANCE_FLOOR)
-        verdict = "" if abs(modelled - measured) <= tolerance else "over the tolerance"
+        if key[3] == "min_period":
+            tolerance = PERIOD_TOLERANCE
+            if modelled < measured - tolerance:
+                verdict = "under the block's least period"
+            else:
+                verdict = "" if modelled - measured <= tolerance else "over the tolerance"
+        else:
+            tolerance = max(TOLERANCE_SHARE * abs(measured), TOLERANCE_FLOOR)
+            verdict = "" if abs(modelled - measured) <= tolerance else "over the tolerance"
         rows.append((key, modelled, measured, tolerance, verdict))
     return rows
 
@@ -285,8 +308,8 @@ def run_compare(arguments):
     with open(arguments.report, "w") as report:
         report.write(f"corner {corner}, model {arguments.model}, flat figures {arguments.flat}\n")
         report.write(f"tolerance {TOLERANCE_SHARE * 100:.0f}% of the flat figure or {TOLERANCE_FLOOR:.0f} ps, "
-                     f"whichever is larger; outputs at {load:g} fF, their model arcs times the "
-                     f"late derate {late_derate}\n\n")
+                     f"whichever is larger, and {PERIOD_TOLERANCE:.0f} ps on the minimum period; outputs at {load:g} fF, "
+                     f"their model arcs times the late derate {late_derate}\n\n")
         report.write(f"{'port':<18} {'clock':<9} {'edge':<5} {'figure':<16} {'model':>8} {'flat':>8} "
                      f"{'diff':>7} {'tol':>5}\n")
         for (port, clock, edge, kind), modelled, measured, tolerance, verdict in rows:
@@ -315,6 +338,9 @@ def run_compare(arguments):
                     parts.append(f"{source} {value:.1f} ps at {port} ({edge})")
             if parts:
                 print(f"  {corner} {clock} worst {kind}: {', '.join(parts)}")
+    for (port, clock, edge, kind), modelled, measured, tolerance, verdict in judged:
+        if kind == "min_period":
+            print(f"  {corner} {clock} least period: model {number(modelled)}, flat {number(measured)} ps")
     differences = [(abs(row[1] - row[2]), row[0]) for row in judged if row[1] is not None and row[2] is not None]
     if differences:
         value, (port, clock, edge, kind) = max(differences)
@@ -334,29 +360,43 @@ def shifted(text, amount):
     return head + "values" + re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", move, body)
 
 
+def replaced(text, value):
+    """The values of one table, each set to value."""
+    head, _, body = text.partition("values")
+    return head + "values" + re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", f"{value:g}", body)
+
+
 def run_case(arguments):
-    """Copy a few pins of the real model into a small one, with one arc moved as the case says."""
+    """Copy a few pins of the real model into a small one, with one arc altered as the case says.
+
+    A case either shifts one table of an arc (shift PIN CLOCK TIMING_TYPE TABLE PS) or sets the
+    minimum period of a clock pin (period PIN PS).
+    """
     text = open(arguments.model).read()
     library = parse_liberty(text).children[0]
     cell = library.find("cell")[0]
     keep = {pin.name for pin in pins_of(cell) if pin.attributes.get("clock") == "true"}
-    shift = None
+    alteration = None
     for number, line in enumerate(open(arguments.case), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "pin" and len(words) == 2:
             keep.add(words[1])
-        elif words[0] == "shift" and len(words) == 6:
-            shift = (words[1], words[2], words[3], words[4], float(words[5]))
+        elif words[0] == "shift" and len(words) == 6 and alteration is None:
+            alteration = (words[1], words[2], words[3], (words[4],), lambda table, amount=float(words[5]): shifted(table, amount))
+        elif words[0] == "period" and len(words) == 3 and alteration is None:
+            alteration = (words[1], words[1], "minimum_period", ("rise_constraint", "fall_constraint"),
+                          lambda table, value=float(words[2]): replaced(table, value))
         else:
             raise ValueError(f"{arguments.case}:{number}: cannot read '{line.strip()}'")
-    if shift is None or shift[0] not in keep:
-        raise ValueError(f"{arguments.case}: no shift on one of its pins")
+    if alteration is None or alteration[0] not in keep:
+        raise ValueError(f"{arguments.case}: no shift or period on one of its pins")
+    pin_name, related_pin, timing_type, table_kinds, alter = alteration
 
-    # Spans to drop, and the one table to move
+    # Spans to drop, and the tables to alter
     cuts = []
-    moved = None
+    altered = []
     for child in cell.children:
         members = [child] if child.kind == "pin" else child.find("pin") if child.kind == "bus" else []
         kept = [member for member in members if member.name in keep]
@@ -367,22 +407,26 @@ def run_case(arguments):
             if member.name not in keep:
                 cuts.append((member.start, member.end))
                 continue
-            if member.name != shift[0]:
+            if member.name != pin_name:
                 continue
             for timing in member.find("timing"):
-                if timing.attributes.get("related_pin") == shift[1] and \
-                        timing.attributes.get("timing_type") == shift[2]:
-                    for table in timing.find(shift[3]):
-                        moved = (table.start, table.end)
-    if moved is None:
-        raise ValueError(f"{arguments.case}: the model has no {shift[3]} of {shift[2]} on {shift[0]} to {shift[1]}")
-    edits = [(start, end, "") for start, end in cuts] + [(moved[0], moved[1], shifted(text[moved[0]:moved[1]], shift[4]))]
+                if timing.attributes.get("related_pin") == related_pin and \
+                        timing.attributes.get("timing_type") == timing_type:
+                    for kind in table_kinds:
+                        altered.extend((table.start, table.end) for table in timing.find(kind))
+    if not altered:
+        raise ValueError(f"{arguments.case}: the model has no {' or '.join(table_kinds)} of {timing_type} "
+                         f"on {pin_name} to {related_pin}")
+    edits = [(start, end, "") for start, end in cuts] + \
+        [(start, end, alter(text[start:end])) for start, end in altered]
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     with open(arguments.out, "w") as out:
         out.write(text)
-    kind = KINDS[shift[2]]
-    print(f"FAIL {arguments.corner} {kind} {shift[0]} {shift[1]} {EDGES[shift[3]]}:")
+    if timing_type == "minimum_period":
+        print(f"FAIL {arguments.corner} min_period {pin_name} {related_pin} -:")
+    else:
+        print(f"FAIL {arguments.corner} {KINDS[timing_type]} {pin_name} {related_pin} {EDGES[table_kinds[0]]}:")
     return 0
 
 

@@ -131,6 +131,22 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name == $macro_master"
   set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro_master]
 }
 set_propagated_clock [all_clocks]
+
+# LEAST PERIOD
+# The block's least period is read over every register of the flat design, partitions
+# included, with the SDC's uncertainty and no port paths, as the view sessions read it.
+with_output_to_variable text {
+  report_clock_min_period
+}
+set least_periods [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![regexp "(?n)^$name period_min = (\[0-9.\]+) fmax" $text -> least]} {
+    error "model check: no least period of $name in:\n$text"
+  }
+  dict set least_periods $name $least
+}
+
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
@@ -192,7 +208,13 @@ puts $channel "corner $corner"
 puts $channel "late_derate $model_late_derate"
 puts $channel "output_load $model_output_load"
 foreach clock [all_clocks] {
-  puts $channel [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
+  set name [get_name $clock]
+  puts $channel [format "period %s %.3f" $name [get_property $clock period]]
+  set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+  if {[llength $sources] != 1} {
+    error "model check: clock $name has [llength $sources] sources, where the model's arc needs one port"
+  }
+  puts $channel [format "least_period %s %s %.3f" $name [lindex $sources 0] [dict get $least_periods $name]]
 }
 foreach port $inputs {
   set clock [dict get $model_port_clocks $port]

@@ -146,6 +146,12 @@ Closed for release 1.3 (closing run `2026-12-26-release-1.3` at `e4f8a20`):
   `fmu_part`, `fmu`, `fmu_part_1200` and `fmu_1200`, and every own check passing at both grades but the power report.
   The `--release` runs of the four configurations on the same build, and `make handoff`.
 
+Since release 1.3, on its layout and not yet through a closing run:
+
+- The top's timing model gives the block's least period in its minimum-period arcs, the partitions' 809.3 ps for
+  `clk_core` at the slow corner where release 1.3's model gave the top's own 763.7 ps, and `make check-model` fails an
+  arc under the flat design's least period (runs/2026-12-27-top-model.rst).
+
 Open, or thin:
 
 - Full-load power of the standard cells and clock tree is 117.60 mW at 1.1 GHz and 127.98 mW at 1.2 GHz, 106.9 and
@@ -161,8 +167,6 @@ Open, or thin:
   mutant-tests` and four are proved equivalent. The FMU plan, Surviving mutants, lists each one. The sign-off's own
   count still holds them as survivors, since it simulates mutants without assertions, and the locked bench takes no
   change in this release.
-- The top's timing model writes its own least period into its minimum-period arcs (763.7 ps at the slow corner), not
-  the partitions' (809.3 ps), which stands in the partition's own view. The integration notes say so.
 - The own netlist simulations (four-state runs, BIST and scan shift on the final netlist) and the bench's assertions
   against surviving mutants run at 909 ps only. At 833 ps the bench and the netlist simulations are the sign-off's own
   bench and gatesim checks of the 1200 configurations.
