@@ -102,19 +102,26 @@ mutant-test-real: $(REAL_RUNS)
 	test $$failed = 0
 
 # ALL MUTANTS
+# Result depends on the period: every run takes the grade's core period, the real RTL's runs
+# hold the bench's cycle counts taken from simulated time, and the bist run, in which the
+# assertions must fire, meets the 5 ns register clock at other core edges at each grade. Each grade
+# works in its own folder under CHECKS, since make would otherwise take one grade's exit files for
+# the other's.
+MUTANT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MUTANT_TEST_DIR=$(CHECKS)/mutant_tests
+
 mutant-tests:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) -k mutant-tests-build; \
+	$(MUTANT_MAKE) -j $(THREADS) -k mutant-tests-build; \
 	caught=0; failed=0; \
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-real; then real=pass; else real=fail; failed=1; fi; \
+	if $(MUTANT_MAKE) mutant-test-real; then real=pass; else real=fail; failed=1; fi; \
 	for name in $(MUTANT_TESTS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-$$name; then caught=$$((caught + 1)); else failed=$$((failed + 1)); fi; \
+	  if $(MUTANT_MAKE) mutant-test-$$name; then caught=$$((caught + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	verdict=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-test-$(MUTANT_TEST_CASE) 2>&1); \
+	verdict=$$($(MUTANT_MAKE) mutant-test-$(MUTANT_TEST_CASE) 2>&1); \
 	if [ $$? != 0 ] && echo "$$verdict" | grep -q "not caught by"; then \
 	  case="not caught, as it must be"; \
 	else \
 	  echo "$$verdict"; case="not seen to fail"; failed=$$((failed + 1)); \
 	fi; \
-	echo "mutant tests: $$caught of $(words $(MUTANT_TESTS)) caught, real RTL $$real, case $(MUTANT_TEST_CASE) $$case, $$(( $$(date +%s) - start )) s"; \
+	echo "mutant tests at $(CHECK_PERIOD_PS) ps: $$caught of $(words $(MUTANT_TESTS)) caught, real RTL $$real, case $(MUTANT_TEST_CASE) $$case, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
