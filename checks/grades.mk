@@ -22,7 +22,7 @@ CHECK_PERIOD_NS  = $(shell awk 'BEGIN { print $(CHECK_PERIOD_PS) / 1000 }')
 .PHONY: checks-1200 checks-1200-own checks-1200-power
 
 GRADE_1200_DIR    = $(BUILD)/checks_1200
-GRADE_1200_OWN   ?= check-flat-timing regfile-slack check-power
+GRADE_1200_OWN   ?= check-flat-timing regfile-slack check-power check-bist-netlist mutant-tests
 GRADE_1200_POWER ?= power-report power-breakdown
 
 # Read while the shared makefiles are parsed, so given on the command line.

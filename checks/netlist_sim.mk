@@ -22,7 +22,8 @@ endef
 # BIST ON THE WHOLE NETLIST
 # The bench of the design description runs its bist test, and its bist_stuck test once for each
 # partition in BIST_PARTITIONS, with the register files' stuck bits given by +sram_stuck. Each line
-# of a run list is the mask of partitions that hold stuck bits, then the plusargs.
+# of a run list is the mask of partitions that hold stuck bits, then the plusargs. Every run takes
+# the core period of the grade under check, as the sign-off's bench runs do.
 BIST_BENCH_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN))
 BIST_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_DESIGN))
 BIST_PARTITIONS  ?= 0 1 2 3 4 5 6 7
@@ -105,7 +106,8 @@ define bist_runs
 	  count=$$((count + 1)); \
 	  log=$(2)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' _).log; \
 	  start=$$(date +%s%N); \
-	  timeout $(NETSIM_TIMEOUT) $(SIM_TOP) $(BIST_BENCH_TOP) $(NETSIM_TOP) $(BIST_BENCH_FILES) $$args > $$log 2>&1; \
+	  timeout $(NETSIM_TIMEOUT) $(SIM_TOP) $(BIST_BENCH_TOP) $(NETSIM_TOP) $(BIST_BENCH_FILES) $$args +period_ns=$(CHECK_PERIOD_NS) \
+	    > $$log 2>&1; \
 	  status=$$?; \
 	  took=$(netsim_elapsed); \
 	  if result=$$(python3 -c "$$BIST_VERDICT" $$log $$status $$mask "$(BIST_BENCH_FAIL)" "$$args"); then verdict=accept; else verdict=reject; fi; \
@@ -118,6 +120,9 @@ define bist_runs
 	exit $$failed
 endef
 
+# Result depends on the period: the bench counts the clk_core cycles of the BIST window from
+# simulated time, against the March length plus 40, and the start and status cross from the
+# 5 ns register clock, whose share of that window grows as the core clock gets faster.
 check-bist-netlist: $(XPROP_CELLS)/models.txt
 	$(call netsim_netlists,$(NETSIM_TOP_NETLIST) $(NETSIM_PART_NETLIST))
 	@mkdir -p $(NETSIM)
@@ -153,6 +158,9 @@ open(copy, "w").write(text[:cell.start()] + opened + text[cell.end():])
 endef
 export XPROP_OPEN_RESET
 
+# Result independent of the period: the bench sets its own 909 ps clock, timing is off, and
+# an unknown is read at clock edges, so only the order of edges counts. Its 20 ns resets hold 22
+# core cycles at 909 ps, the fewest the interface allows, and 24 at 833 ps.
 check-xprop-netlist: $(XPROP_CELLS)/models.txt
 	$(call netsim_netlists,$(NETSIM_TOP_NETLIST) $(NETSIM_PART_NETLIST))
 	@rm -rf $(NETSIM)/xprop

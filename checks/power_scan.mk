@@ -18,6 +18,8 @@ SCAN_SHIFT   = python3 scripts/scan_shift.py --verilator $(VERILATOR) --threads 
 .PHONY: check-scan check-scan-part check-scan-top check-scan-bad check-power check-power-bad
 
 # SCAN SHIFT
+# Result independent of the period: both clock ports run the 10 ns shift clock in a zero-delay
+# run, so the core period never reaches the bench.
 check-scan: check-scan-part check-scan-top
 
 check-scan-part:

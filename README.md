@@ -151,6 +151,9 @@ Since release 1.3, on its layout and not yet through a closing run:
 - The top's timing model gives the block's least period in its minimum-period arcs, the partitions' 809.3 ps for
   `clk_core` at the slow corner where release 1.3's model gave the top's own 763.7 ps, and `make check-model` fails an
   arc under the flat design's least period (runs/2026-12-27-top-model.rst).
+- The BIST runs on the final netlist and the bench's assertions against the surviving mutants follow the core period,
+  so `make checks-1200` runs them at 833 ps as well, and with it `make signoff`. The four-state runs of the netlists and
+  scan shift do not, and run once. Each target says why.
 
 Open, or thin:
 
@@ -167,8 +170,7 @@ Open, or thin:
   mutant-tests` and four are proved equivalent. The FMU plan, Surviving mutants, lists each one. The sign-off's own
   count still holds them as survivors, since it simulates mutants without assertions, and the locked bench takes no
   change in this release.
-- The own netlist simulations (four-state runs, BIST and scan shift on the final netlist) and the bench's assertions
-  against surviving mutants run at 909 ps only. At 833 ps the bench and the netlist simulations are the sign-off's own
-  bench and gatesim checks of the 1200 configurations.
+- The four-state bench keeps its own 909 ps core clock, so the way the core and register clocks meet at 833 ps is seen
+  on the netlists only by the sign-off's gate-level bench runs of the 1200 configurations.
 - The sign-off's DRC covers sampled windows of the die only, and the register files' figures rest on their typical-only
   view and are estimates.
