@@ -628,6 +628,13 @@ Sign-off read the top's setup about 2 ps and the partition's hold about 3 ps wor
 10 ps covers both. The stage leaves spare cells, tie cells and every clock cell alone, the top's ten SLVT clock gates
 among them. A swap slows a cell, so hold does not get worse, and it needs no new wires, only a new GDS.
 
+As built, the stage swaps SLVT cells to LVT in rounds of falling slack thresholds, then moves to RVT those that leave
+paths 31 ps, re-times on the extracted route after each round and gives back swaps on paths under their floor or on
+pins that newly break a slew or capacitance limit. Registers keep their flavour, and so does the logic between the
+partition's ports and its first registers, so that the views that the top is closed against do not move. On release
+1.3's layouts it took SLVT from 19.9% to 6.3% of the partition's cells and from 13.9% to 2.0% of the top's (run record
+``2026-12-27-vt-swap``).
+
 Levers not taken
 ~~~~~~~~~~~~~~~~
 
@@ -668,7 +675,11 @@ and balanced top (the share at 45 ps or less):
    shortens the M6 run to each partition's feed.
 3. The channels' M7 straps placed so that both ends of every row lie within about 4 um of a stack of each net.
 
-The first attempt alone would leave 1.75% and 1.78%. A drop from a placed layout may rule an attempt out, but its
+The first attempt alone would leave 1.75% and 1.78%. On release 1.3's partition the first attempt read 1.75% and
+1.78% with the top's share at 41.5 to 46.3 ps, the second 1.41% and 1.46% at 50.4 to 54.0 ps, and the third 1.75% and
+1.78% at 45.9 to 47.6 ps (run record ``2026-12-27-grid-1200``). None held 45 ps at every corner. The spread moved
+with the layers that the global router gave the long nets of the tree's trunk, not with tracks that straps took. We
+keep the first, which adds no M7 metal and missed 45 ps by 1.3 ps at the fast corner only. A drop from a placed layout may rule an attempt out, but its
 skew counts only once routed and balanced, since both grids that broke the share did so only after routing. Three
 attempts that miss leave the aim open with the best figure, and the locked 1.9% is never exceeded.
 
