@@ -453,8 +453,9 @@ stood leaf clusters in the strip whose wires from their parent buffer run 50 um.
 
 The ECO stage therefore balances both ends on the extracted route:
 
-- late flops, more than 42 ps after the earliest flop at the fast corner, have the buffers private to their clock
-  path upsized to BUFx12f, as in release 1.2
+- late flops, more than 24 ps after the median flop at the slow or the fast corner, have the buffers private to
+  their clock path upsized to BUFx12f (release 1.2 and 1.3 judged them at the fast corner alone, 42 ps after the
+  earliest flop, which left 51.4 ps at the slow corner on release 1.4's first top)
 - every sink clocked more than 18 ps before the median flop at the slow or the fast corner, partitions counted with
   their own delay, gets a BUFx4 of the tree's flavour at its clock pin
 
