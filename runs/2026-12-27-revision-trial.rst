@@ -1,11 +1,10 @@
 Revision trial on the release 1.4 base
 ======================================
 
-Before the release 1.4 base is frozen we set the revision field to 0x03 with the top's metal ECO stage. The aim was
+Before the release 1.4 base was frozen we set the revision field to 0x03 with the top's metal ECO stage. The aim was
 to see that the new base accepts a metal change to the top alone. The trial ran on a scratch copy of the base's final
-build at ``/work/main`` 450ea3d (both levels, at 833 ps), and it was judged by the sign-off command's frozen, equiv and
-rtl checks at the top. The patch, the configuration and all outputs stayed in the scratch build folder
-a scratch build folder, and nothing of the revision ships.
+build at commit ``450ea3d`` (both levels, at 833 ps), and it was judged by the sign-off command's frozen, equiv and
+rtl checks at the top. The patch, the configuration and all outputs stayed in the scratch build folder, and nothing of the revision ships.
 
 The change
 ----------
