@@ -55,3 +55,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-26-grade-1200-top,2026-12-26,7133d28,fmu,release 1.2's layout judged at 833 ps,-62.2,-5735,9.9,,,,,2026-12-26-grade-1200.rst
 2026-12-26-layout-1200-part,2026-12-26,3833bc4,fmu_part,layout at 833 ps with SLVT in synthesis (sign-off timing),28.4,0,7.0,,,,,2026-12-26-layout-1200.rst
 2026-12-26-layout-1200-top,2026-12-26,7530e4d,fmu,layout at 833 ps with both ends of the tree balanced (final report),22.7,0,6.5,,,,,2026-12-26-layout-1200.rst
+2026-12-27-scan-order,2026-12-27,bbab733,fmu_part,chains stitched again by clock gate after the tree (sign-off timing at 833 ps),29.0,0,9.1,,,,,2026-12-27-scan-order.rst
+2026-12-27-write-clocks,2026-12-27,61e2082,fmu_part,register files' write clocks ahead of P3 (sign-off timing at 833 ps),18.9,0,5.7,,,3116,21740,2026-12-27-write-clocks.rst
+2026-12-27-vt-swap-part,2026-12-27,32fa1f8,fmu_part,threshold voltage swap on release 1.3's layout (sign-off timing at 833 ps),14.7,0,7.0,,,,,2026-12-27-vt-swap.rst
+2026-12-27-vt-swap-top,2026-12-27,32fa1f8,fmu,threshold voltage swap on release 1.3's layout (final report at 833 ps),10.7,0,6.5,,,,,2026-12-27-vt-swap.rst
+2026-12-27-grid-1,2026-12-27,6d27a0e,fmu,grid attempt 1: channel rail joins (final report at 833 ps),23.1,0,6.6,,,,,2026-12-27-grid-1200.rst
+2026-12-27-grid-2,2026-12-27,,fmu,grid attempt 2: rail joins and middle M7 pairs (final report at 833 ps),30.0,0,6.3,,,,,2026-12-27-grid-1200.rst
+2026-12-27-grid-3,2026-12-27,,fmu,grid attempt 3: channel straps moved to the rows' middle (final report at 833 ps),13.3,0,6.4,,,,,2026-12-27-grid-1200.rst
