@@ -3,36 +3,36 @@ fmu,bench_merge_sets_per_cycle,8
 fmu,bench_resolve_cycles,128
 fmu,bench_window_end_ns,387.7
 fmu,bench_window_start_ns,25
-fmu,cell_area_um2,4664.93
+fmu,cell_area_um2,4520.11
 fmu,core_area_um2,123351
 fmu,die_area_um2,124966
 fmu,excepted_endpoints,310
 fmu,exceptions,12
-fmu,hold_slack_ns,0.006491
+fmu,hold_slack_ns,0.006173
 fmu,max_delays_ns,0.874
 fmu,period_ns,0.909
-fmu,power_mw,532.338
-fmu,setup_slack_ns,0.096806
+fmu,power_mw,529.297
+fmu,setup_slack_ns,0.085973
 fmu,synth_cells,16560
 fmu,timed_endpoints,28530
-fmu,wire_length_um,731878
+fmu,wire_length_um,724959
 fmu_1200,bench_merge_sets_per_cycle,8
 fmu_1200,bench_resolve_cycles,128
 fmu_1200,bench_window_end_ns,356.9
 fmu_1200,bench_window_start_ns,24.6
-fmu_1200,cell_area_um2,4664.93
+fmu_1200,cell_area_um2,4520.11
 fmu_1200,core_area_um2,123351
 fmu_1200,die_area_um2,124966
 fmu_1200,excepted_endpoints,310
 fmu_1200,exceptions,12
-fmu_1200,hold_slack_ns,0.006491
+fmu_1200,hold_slack_ns,0.006173
 fmu_1200,max_delays_ns,0.798
 fmu_1200,period_ns,0.833
-fmu_1200,power_mw,580.184
-fmu_1200,setup_slack_ns,0.020806
+fmu_1200,power_mw,576.904
+fmu_1200,setup_slack_ns,0.009973
 fmu_1200,synth_cells,16560
 fmu_1200,timed_endpoints,28530
-fmu_1200,wire_length_um,731878
+fmu_1200,wire_length_um,724959
 fmu_eco,bench_merge_sets_per_cycle,8
 fmu_eco,bench_resolve_cycles,128
 fmu_eco,bench_window_end_ns,387.7
@@ -54,34 +54,34 @@ fmu_part,bench_merge_sets_per_cycle,8
 fmu_part,bench_resolve_cycles,128
 fmu_part,bench_window_end_ns,387.7
 fmu_part,bench_window_start_ns,25
-fmu_part,cell_area_um2,3181.3
+fmu_part,cell_area_um2,3083.9
 fmu_part,core_area_um2,9629.8
 fmu_part,die_area_um2,10061.8
 fmu_part,excepted_endpoints,0
 fmu_part,exceptions,4
-fmu_part,hold_slack_ns,0.006959
+fmu_part,hold_slack_ns,0.005205
 fmu_part,period_ns,0.909
-fmu_part,power_mw,64.2851
-fmu_part,setup_slack_ns,0.094731
+fmu_part,power_mw,63.9947
+fmu_part,setup_slack_ns,0.090921
 fmu_part,synth_cells,18399
 fmu_part,timed_endpoints,14814
-fmu_part,wire_length_um,187615
+fmu_part,wire_length_um,186546
 fmu_part_1200,bench_merge_sets_per_cycle,8
 fmu_part_1200,bench_resolve_cycles,128
 fmu_part_1200,bench_window_end_ns,356.9
 fmu_part_1200,bench_window_start_ns,24.6
-fmu_part_1200,cell_area_um2,3181.3
+fmu_part_1200,cell_area_um2,3083.9
 fmu_part_1200,core_area_um2,9629.8
 fmu_part_1200,die_area_um2,10061.8
 fmu_part_1200,excepted_endpoints,0
 fmu_part_1200,exceptions,4
-fmu_part_1200,hold_slack_ns,0.006959
+fmu_part_1200,hold_slack_ns,0.005205
 fmu_part_1200,period_ns,0.833
-fmu_part_1200,power_mw,70.068
-fmu_part_1200,setup_slack_ns,0.02837
+fmu_part_1200,power_mw,69.7549
+fmu_part_1200,setup_slack_ns,0.015239
 fmu_part_1200,synth_cells,18399
 fmu_part_1200,timed_endpoints,14814
-fmu_part_1200,wire_length_um,187615
+fmu_part_1200,wire_length_um,186546
 fmu_part_eco,bench_merge_sets_per_cycle,8
 fmu_part_eco,bench_resolve_cycles,128
 fmu_part_eco,bench_window_end_ns,387.7
