@@ -401,30 +401,33 @@ and IR recovery` in the plan) and before any layout. Nothing was run for the rev
        fast corner and budgeted at the slow one inside the partition's 50 ps share. The read clock pins stay.
      - the partition's routed skew at every corner (``make check-skew``), its count of hold cells on the write data
        nets, and ``make power-breakdown``
-     - open
+     - closed: write clocks 31.8 ps ahead of P3 at the slow corner and about 11 at the fast one, 948 to 194 hold cells
+       a partition, partition skew 21.0 to 44.5 ps; the read clocks and P0's address kept their timing
    * - T2
      - Grid attempts were to be judged for skew at the clock tree stage, before the fault can show.
      - high
      - A drop may be read on a placed layout, but each attempt's skew share counts only on the routed and balanced top.
      - each grid attempt's ``make check-skew`` at every corner, and ``fmu_1200`` ir
-     - open
+     - closed as a method: every attempt was judged on its routed and balanced top; the 45 ps aim stays open (the
+       closing run reads 43.8 to 48.3 ps, inside the 50 ps share)
    * - T3
      - The power savings were counted on to lower the top's drop.
      - medium
      - The plan counts no power on the drop (about 0.01 points); the grid must give the whole gain.
      - the grid attempts' IR runs
-     - open
+     - closed: the drop fell from 1.86% to 1.74% on VDD at 1.2 GHz by the grid alone
    * - T4
      - Scan order by placement is what the flow already does, so it would save nothing.
      - medium
      - The chains are stitched again after the tree, each clock gate's group together and groups in order of falling
        arrival, within 500 flops a chain.
      - the count of hold cells on scan hops on the routed layout, the breakdown's scan-hop class, ``make check-scan``
-     - open
+     - closed: 806 to 24 hold cells on scan hops a partition, scan shift passes on every chain
    * - T5
      - A slack-driven SLVT swap down to 0 ps keeps no margin for the sign-off's differences, and would take the tied
        SLVT spares.
      - medium
      - The swap stops at 10 ps of setup at 833 ps in the router's timing, and leaves spare, tie and clock cells alone.
      - the closing run's setup at both levels and flat, the spare-cell count, and ``make power-report``
-     - open
+     - closed: setup at 833 ps +15.2 ps (partition), +10.0 ps (top), +10.0 ps (flat); spare cells unchanged; power
+       within the aim
