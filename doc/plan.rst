@@ -698,6 +698,16 @@ Other items
 The closing run builds the new base once from a fresh clone and an empty build folder, at 833 ps with four threads,
 and signs it off at both grades.
 
+Outcome
+~~~~~~~
+
+The closing run (``2026-12-27-release-1.4``) reads 112.89 mW at 909 ps and 122.88 mW at 833 ps, 102.6 and 102.4 pJ a
+cycle, 4.71 and 5.10 mW under release 1.3. At 909 ps the hold buffers gave 1.75 mW, the scan hops' buffers 0.55 mW,
+the logic 1.18 mW, the repair buffers 0.95 mW and SLVT leakage 0.31 mW, so all three levers taken delivered, and
+together about twice what the aim needed. The top's drop at 1.2 GHz reads 1.74% and 1.77%. The top's share of skew
+reads 43.8 to 48.3 ps, inside 50 ps but over the 45 ps aim, and setup at 833 ps +15.2 ps (partition) and +10.0 ps
+(top and flat).
+
 
 Clocks, resets and modes
 ------------------------
