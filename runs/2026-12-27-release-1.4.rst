@@ -112,6 +112,32 @@ the base was recorded:
   top's share at 43.8 to 48.3 ps. Windows of 20 and 15 ps were tried and gave 49.6 ps at the slow corner, since the
   upsized buffers moved other clusters late, and were not kept.
 
+Release runs and hand-off
+-------------------------
+
+The ``--release`` runs of the four configurations ran on the same build, one after another on 10 cores, each into a
+folder of its own so that the record runs stayed in place for the power reports::
+
+    SIGNOFF PASS fmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fmu_part_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL fmu (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+            fail power_mw: 575.38, recorded as 529.3 (within 10.6)
+    SIGNOFF PASS fmu_1200: 31 passed; not applicable: frozen, antenna, faults
+
+The top's power check counts each partition with the power of the latest partition run. The order above put the run
+of ``fmu_part_1200`` (69.75 mW a partition) between those of ``fmu_part`` and ``fmu``, so the top at 909 ps counted
+the partitions at 833 ps. The record run had the right order, and nothing of the layout differs. The partition's and
+the top's release runs at 909 ps were made again, in that order::
+
+    SIGNOFF PASS fmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The top's repeat had passed 20 of its checks, its power check counting each partition with the 63.99 mW of its own
+run, when it was stopped unfinished for the landing. The top's release run at 909 ps therefore stays open.
+
+``make handoff`` on the same build passed in 679 s: 19 files, the SDC pairs of both grades (the 833 ps ``func`` SDC
+read setup +10.0 ps and hold +6.2 ps, as written), and the pin file, which equals the committed one. Its manifest
+names the commit as ``450ea3d`` with ``-dirty``, since the call itself writes runs/signoff.csv in the clone, and the
+layout pictures and IR maps were drawn there before the hand-off.
+
 Not run, or open
 ----------------
 
