@@ -76,7 +76,7 @@ early-top-1200:
 TEST_LANES          ?= function-top function-part layout
 TEST_STEPS_function-top  = bench-top bench-top-1200
 TEST_STEPS_function-part = bench-part bench-part-1200
-TEST_STEPS_layout        = place-part eq-part early-part early-part-1200 place-top early-top early-top-1200 check-floorplan
+TEST_STEPS_layout        = place-part eq-part early-part early-part-1200 place-top check-endpoints-case early-top early-top-1200 check-floorplan
 TEST_THREADS_function-top  ?= 6
 TEST_THREADS_function-part ?= 4
 TEST_THREADS_layout        ?= 4

@@ -89,3 +89,22 @@ check-floorplan: $(PART)/place/placed.odb $(TOP)/place/placed.odb
 	  > $(BUILD)/check_floorplan_case.log 2>&1; then \
 	  echo "the check passed tests/cases/fmu_part_pin_west.def"; exit 1; \
 	else echo "the check rejects tests/cases/fmu_part_pin_west.def"; fi
+
+# UNCONSTRAINED ENDPOINTS
+# The top's placement stage, run again on its repaired placement with the case's constraints, must
+# stop on the one endpoint that the case leaves without a bound.
+.PHONY: check-endpoints-case
+ENDPOINT_CASE = tests/cases/fmu_reset_bound_dropped.sdc
+ENDPOINT_WORK = $(BUILD)/tests/endpoints
+
+check-endpoints-case: $(TOP)/place/3_repair.odb
+	@rm -rf $(ENDPOINT_WORK)
+	@mkdir -p $(ENDPOINT_WORK)/place
+	@cp $(TOP)/place/3_repair.odb $(ENDPOINT_WORK)/place/
+	@if $(FLOW_ENV) TOP_SDC=$(ENDPOINT_CASE) STAGE_DIR=$(ENDPOINT_WORK) PNR_HOOKS=$(PNR_HOOKS_fmu) \
+	  $(PNR) flow/fmu/detail_place.tcl > $(ENDPOINT_WORK)/detail_place.log 2>&1; then \
+	  echo "the placement stage passed $(ENDPOINT_CASE)"; exit 1; \
+	elif grep -q ' 1 endpoints are unconstrained$$' $(ENDPOINT_WORK)/detail_place.log \
+	  && grep -q '^  u_reg_side\.u_core_sync\.stage1.*/D$$' $(ENDPOINT_WORK)/detail_place.log; then \
+	  echo "the placement stage stops on $(ENDPOINT_CASE)"; \
+	else echo "the placement stage failed on $(ENDPOINT_CASE) without its fault, see $(ENDPOINT_WORK)/detail_place.log"; exit 1; fi

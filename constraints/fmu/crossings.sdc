@@ -23,7 +23,7 @@ set reset_ports [get_ports {rst_core_n rst_reg_n}]
 if {$::sdc_mode eq "func"} {
   set clear_pins [all_registers -async_pins]
   # The resets are asserted asynchronously and released through synchronizers, so their delay to
-  # the synchronizers' clear pins is bounded. With scan_mode at 0 these are their only timed paths.
+  # the synchronizers' clear pins is bounded.
   set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $clear_pins
   # Same reset inputs: they have no clock, so they have no hold check.
   set_false_path -hold -from $reset_ports -to $clear_pins

@@ -111,13 +111,33 @@ proc read_constraints {sdc} {
 
 # Endpoints that the constraints leave untimed on purpose are matched by
 # allowed. The listing is read against its own count, so that a change in
-# its form stops the flow instead of passing it.
+# its form stops the flow instead of passing it. The router's timer also
+# lists an endpoint that only an unclocked input reaches, such as a reset pin
+# into a synchronizer's data pin, even where a set_max_delay bounds it. Such
+# an endpoint counts as constrained when the timer finds a bounded path to it.
+proc bounded_endpoint {name} {
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq ""} {
+    error "unconstrained endpoint $name is neither a pin nor a port"
+  }
+  foreach path [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e9} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_constrained_endpoints {allowed} {
   with_output_to_variable text {
     check_setup -unconstrained_endpoints -verbose
   }
   set count 0
-  regexp {([0-9]+) unconstrained endpoints} $text -> count
+  regexp {([0-9]+) unconstrained endpoints?} $text -> count
   set listed {}
   foreach line [split $text "\n"] {
     if {[string match "  *" $line] && [string trim $line] ne ""} {
@@ -129,6 +149,7 @@ proc check_constrained_endpoints {allowed} {
   }
 
   set open {}
+  set bounded 0
   foreach endpoint $listed {
     set exempt 0
     foreach pattern $allowed {
@@ -136,11 +157,17 @@ proc check_constrained_endpoints {allowed} {
         set exempt 1
       }
     }
-    if {!$exempt} {
+    if {$exempt} {
+      continue
+    }
+    if {[bounded_endpoint $endpoint]} {
+      incr bounded
+    } else {
       lappend open $endpoint
     }
   }
-  puts "unconstrained endpoints: $count, [expr {$count - [llength $open]}] of them untimed on purpose"
+  set untimed [expr {$count - $bounded - [llength $open]}]
+  puts "unconstrained endpoints: $count, $untimed of them untimed on purpose, $bounded bounded by a maximum delay"
   if {[llength $open] > 0} {
     puts "  [join [lrange $open 0 19] "\n  "]"
     error "[llength $open] endpoints are unconstrained"

@@ -15,10 +15,7 @@ optimize_mirroring
 check_placement -verbose
 
 # CHECKS
-# The functional constraints leave the D pin of the first flop that takes
-# rst_core_n into clk_reg (u_reg_side.u_core_sync.stage1) unconstrained, so
-# unconstrained endpoints are only counted here.
-check_setup -unconstrained_endpoints
+check_constrained_endpoints $untimed_in_func
 check_macros
 check_supplies {VDD VSS}
 

@@ -82,6 +82,7 @@ set max_routing_layer M7
 
 # PLACEMENT
 set density_margin 0.08
+set untimed_in_func {}                 ;# every endpoint is timed or bounded in the functional mode
 
 # CLOCK TREE
 set fast_gate_cell ICGx1_ASAP7_75t_SL
