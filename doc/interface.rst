@@ -201,9 +201,11 @@ Register port
 
 The register port is a four-phase handshake in the ``clk_reg`` domain. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` steady, and keeps them so until it sees ``reg_ack`` at 1. It then lowers
-``reg_req`` and waits for ``reg_ack`` to fall before it starts the next request. ``reg_rdata`` holds the read value
+``reg_req`` and waits for ``reg_ack`` to fall before it starts the next request. Between two requests ``reg_req`` is 0
+at one rising ``clk_reg`` edge at least, so that the port sees each request end. ``reg_rdata`` holds the read value
 while ``reg_ack`` is 1 after a read. ``reg_ack`` changes only at rising edges of ``clk_reg``, so the requester needs no
-synchronizer. A request takes about four ``clk_reg`` cycles and six ``clk_core`` cycles each way.
+synchronizer. A request takes about four ``clk_reg`` cycles and six ``clk_core`` cycles each way. A DEPTH_TOL write
+with sample sets in flight waits in addition (see Where requests meet).
 
 ============= ============ ====== ======================== ============================================================
 address       name         access reset                    bits
@@ -243,8 +245,8 @@ reset.
 Sustained rate
 --------------
 
-With ``out_ready`` at 1, no flush or BIST run in progress, and every beat naming eight different partitions in its
-eight lanes, ``in_ready`` stays 1 and a beat is accepted in every cycle: eight sample sets a cycle. A beat in which
+With ``out_ready`` at 1, no flush, BIST run or DEPTH_TOL write in progress, and every beat naming eight different
+partitions in its eight lanes, ``in_ready`` stays 1 and a beat is accepted in every cycle: eight sample sets a cycle. A beat in which
 several lanes name one partition takes one cycle for each lane that the partition receives, and beats that follow can
 share those cycles. Each partition takes one sample set a cycle.
 
@@ -267,12 +269,13 @@ both resets must be applied once before either is used alone.
        emptied, a flush or BIST run is abandoned and the registers take their reset values.
      - ``reg_ack`` is 0 from the fourth rising ``clk_reg`` edge after the assertion until the core is out of reset
        (the third, where the first edge samples the assertion cleanly). An acknowledge seen before that belongs to an
-       access completed before the reset and carries its data.
+       access completed before the reset and carries its data. That access is complete. It is not performed again, even
+       where ``reg_req`` is still held after the release, and no acknowledge rises until the next request.
    * - ``rst_core_n`` released
      - ``in_ready`` is 0 at the first three ``clk_core`` edges after the release, and may rise after them. A beat offered from the first cycle
        after the release is either accepted and merged once, or refused.
-     - A request still held is served once the core is out of reset, on the registers' reset values. A write that
-       was in progress is performed then, so it is never lost.
+     - A request that was still waiting for its acknowledge at the reset is served once the core is out of reset, on
+       the registers' reset values. A write that was in progress is performed then, so it is never lost.
    * - ``rst_reg_n`` low
      - Unaffected. Traffic, flush and BIST go on.
      - ``reg_ack`` falls at once and ``reg_rdata`` clears. A write in progress is performed once or not at all (the
@@ -318,7 +321,8 @@ Where requests meet
    * - a register write while a flush or BIST run is in progress
      - the acknowledge is held until both have ended, and the write then takes effect; reads are served at once
    * - a DEPTH_TOL write with sample sets in flight
-     - each set is merged with the old or the new tolerance; which is free for sets accepted while the write is being
-       acknowledged
+     - the write waits, with ``in_ready`` at 0, until every set accepted before it has entered its partition, and then
+       takes effect. Sets accepted before the request are merged with the old tolerance, sets accepted after the
+       acknowledge with the new one, and which is free for sets accepted while the write is being acknowledged
    * - a reset of one domain in mid-traffic or in a register transfer
      - as in the reset table

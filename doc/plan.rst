@@ -155,6 +155,15 @@ and the access is made, and a done level is synchronized back to raise ``reg_ack
 the protocol, so they cross as qualified data. The core's read data register has no reset, so that ``reg_rdata`` stays
 valid while ``reg_ack`` is still high after a core reset.
 
+A ``clk_reg`` flop is set by the acknowledge and cleared when ``reg_req`` is sampled low. Where a core reset forces the
+acknowledge low while the requester still holds ``reg_req``, that flop holds the registered request low until
+``reg_req`` falls. The core leaves reset with its handshake cleared, so without it the core would serve the acknowledged
+access a second time.
+
+The partitions take the depth tolerance when a set enters P0. A DEPTH_TOL write is therefore performed only once the
+intake, the grant and transport registers and the partitions hold no set. While it waits, the register decode holds the
+intake's ready flop low, so that the wait ends. A set accepted before the write can then never take the new value.
+
 Partition interface
 -------------------
 
@@ -195,7 +204,8 @@ flops. The top registers each partition output again before it uses it.
    * - ``cfg_clear_color``, ``cfg_tol_bias``, ``cfg_tol_shift``
      - in
      - 32, 16, 4
-     - settings, static while the partition works
+     - settings. The tolerance changes only while no set is in flight to or in the partition, and the clear colour
+       never during a resolve
    * - ``bist_start``
      - in
      - 1

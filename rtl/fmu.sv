@@ -52,6 +52,7 @@ module fmu
   logic        start_flush;
   logic        start_bist;
   logic        settings_write;
+  logic        intake_hold;
   logic [COLOR_W-1:0] clear_color;
   logic [15:0] tol_bias;
   logic [3:0]  tol_shift;
@@ -136,6 +137,7 @@ module fmu
     .done_q         (core_done),
     .rdata_q        (core_rdata),
     .sequence_busy  (!accept),
+    .drained        (intake_empty & partitions_idle),
     .flush_busy     (flush_busy),
     .bist_busy      (bist_busy),
     .bist_done      (status_done),
@@ -143,6 +145,7 @@ module fmu
     .start_flush    (start_flush),
     .start_bist     (start_bist),
     .settings_write (settings_write),
+    .intake_hold    (intake_hold),
     .clear_color    (clear_color),
     .tol_bias       (tol_bias),
     .tol_shift      (tol_shift)
@@ -194,7 +197,7 @@ module fmu
     .clk         (intake_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .accept_next (accept_next),
+    .accept_next (accept_next & !intake_hold),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .ready       (intake_ready),

@@ -15,6 +15,7 @@ module fmu_core_regs
 
   // SEQUENCER
   input  logic                  sequence_busy,   // flush or BIST in progress, writes wait
+  input  logic                  drained,         // intake, grants and partitions empty
   input  logic                  flush_busy,
   input  logic                  bist_busy,
   input  logic [PARTITIONS-1:0] bist_done,
@@ -22,6 +23,7 @@ module fmu_core_regs
   output logic                  start_flush,
   output logic                  start_bist,
   output logic                  settings_write,
+  output logic                  intake_hold,     // the intake takes no beat after the next edge
 
   // SETTINGS
   output logic [COLOR_W-1:0]    clear_color,
@@ -35,6 +37,7 @@ module fmu_core_regs
   logic [7:0]  addr_s;
   logic [31:0] wdata_s;
   logic        perform;
+  logic        tol_access;
   logic        do_write;
   logic [31:0] read_value;
 
@@ -49,8 +52,17 @@ module fmu_core_regs
   // Address, data and write flag are held by the protocol, so they are copied once when the
   // request is first seen. A held write then never samples pins that a register-port reset
   // is clearing.
-  assign perform  = pending_q & req_seen & (!write_s | !sequence_busy);
+  assign perform  = pending_q & req_seen & (!write_s | !sequence_busy) & (!tol_access | drained);
   assign do_write = perform & write_s;
+
+  // TOLERANCE WRITE
+  // The partitions take the tolerance when a set enters their pipeline, so a set accepted before
+  // the write that still waits in the intake or the transport would take the new value. A
+  // DEPTH_TOL write therefore stops the intake and is performed once every set accepted before it
+  // has entered its partition. A beat taken at the edge of the write was accepted while the write
+  // was in progress, where either value is allowed.
+  assign tol_access  = write_s & (addr_s == REG_DEPTH_TOL);
+  assign intake_hold = pending_q & req_seen & tol_access & !perform;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,7 @@ module fmu_intake
   input  logic                                  clk,          // intake branch
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic                                  accept_next,  // no flush or BIST after the next edge
+  input  logic                                  accept_next,  // no flush, BIST or tolerance write after the next edge
   input  logic                                  in_valid,
   input  logic [LANES*SET_W-1:0]                in_data,
   output logic                                  ready,        // a flop, reset low
@@ -96,8 +96,9 @@ module fmu_intake
   assign older_left  = !free[head] & crowded[head];
   assign newer_left  = !free[~head];
 
-  // The ready flop resets low and takes the sequencer's next state, so that in_ready needs
-  // only the synchronizer output beside it and no logic between this flop and the pin.
+  // The ready flop resets low and takes the next state of the sequencer and of the register
+  // decode, so that in_ready needs only the synchronizer output beside it and no logic between
+  // this flop and the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending   <= '0;

@@ -27,6 +27,8 @@ module fmu_reg_side (
   logic core_up_n;
   logic done_seen;
   logic ack_q;
+  logic acked_q;                    // the request on the pins has seen its acknowledge
+  logic ack_cut;                    // that acknowledge is being forced low by a core reset
   logic [31:0] rdata_q;
 
   // RESETS
@@ -52,14 +54,21 @@ module fmu_reg_side (
   );
 
   // INPUT REGISTERS
+  // A core reset forces the acknowledge low while the requester may still hold reg_req. The
+  // request passed to the core is then held low until reg_req falls, so that an access that was
+  // already acknowledged is not served again once the core leaves reset.
+  assign ack_cut = (acked_q | ack_q) & !(done_seen & core_up_n);
+
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_q) begin
       req_q   <= 1'b0;
+      acked_q <= 1'b0;
       write_q <= 1'b0;
       addr_q  <= '0;
       wdata_q <= '0;
     end else begin
-      req_q   <= reg_req;
+      req_q   <= reg_req & !ack_cut;
+      acked_q <= reg_req & (acked_q | ack_q);
       write_q <= reg_write;
       addr_q  <= reg_addr;
       wdata_q <= reg_wdata;
