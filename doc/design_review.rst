@@ -27,8 +27,8 @@ was eased. The status gives the runs that have passed, from commit 0ecd834 on, a
      - The core set done for an ID read and ``rst_core_n`` fell 1 ns later. A ``clk_reg`` edge that had already sampled
        done raised ``reg_ack`` about 5 ns later, with the read data cleared, while the core was in reset.
      - high
-     - The core reset is synchronized into ``clk_reg`` and holds ``reg_ack`` low. A request still held is served once
-       the core is out of reset.
+     - The core reset is synchronized into ``clk_reg`` and holds ``reg_ack`` low. A request still waiting for its
+       acknowledge is served once the core is out of reset, and one already acknowledged is not served again.
      - ``reset_core``
      - ``reset_core`` passes
    * - R3

@@ -12,7 +12,8 @@ low byte of the ID register, and they differ only in how the resolve rounds.
 Ports
 -----
 
-All inputs and outputs other than the clocks and resets are sampled and driven on the rising edge of their clock.
+All inputs and outputs other than the clocks and resets are sampled and driven on the rising edge of their clock. An
+output that rises or falls at an edge changes just after it, so the new value is first sampled at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,9 @@ The register port is a four-phase handshake in the ``clk_reg`` domain. The reque
 ``reg_req`` and waits for ``reg_ack`` to fall before it starts the next request. Between two requests ``reg_req`` is 0
 at one rising ``clk_reg`` edge at least, so that the port sees each request end. ``reg_rdata`` holds the read value
 while ``reg_ack`` is 1 after a read. ``reg_ack`` changes only at rising edges of ``clk_reg``, so the requester needs no
-synchronizer. A request takes about four ``clk_reg`` cycles and six ``clk_core`` cycles each way. A DEPTH_TOL write
-with sample sets in flight waits in addition (see Where requests meet).
+synchronizer. ``reg_ack`` rises at the third ``clk_reg`` edge after the first edge that samples ``reg_req`` at 1, or at
+the fourth where a synchronizer takes an extra edge, and falls in the same way after ``reg_req`` falls. A write held by
+a flush or BIST run, and a DEPTH_TOL write with sample sets in flight, wait in addition (see Where requests meet).
 
 ============= ============ ====== ======================== ============================================================
 address       name         access reset                    bits
@@ -226,21 +228,29 @@ CTRL with FLUSH at 1 starts a flush. One with BIST_START at 1 and FLUSH at 0 sta
 Flush
 -----
 
-From the cycle in which a flush starts, ``in_ready`` is 0. Every sample set accepted before that cycle is merged, and
-then the tile is resolved and returned on ``out_*``. ``in_ready`` stays 0, and STATUS.FLUSH_BUSY stays 1, until the last
-of the 128 beats has been taken. So every beat accepted before the first resolved beat belongs to the tile, and every
-beat accepted after the last resolved beat belongs to the next tile. With ``out_ready`` held at 1 the 128 beats leave in
-128 consecutive cycles. When ``out_ready`` is 0 the resolve waits, and no beat is lost or repeated.
+A flush starts at the ``clk_core`` edge at which the core performs the CTRL write, and from that edge ``in_ready`` is 0.
+Every sample set accepted before it is merged, and then the tile is resolved and returned on ``out_*``. ``out_valid``
+rises at the tenth ``clk_core`` edge after the start when no sample set is in flight, and at most 40 edges after it.
+``in_ready`` stays 0, and STATUS.FLUSH_BUSY stays 1, until the last of the 128 beats has been taken. Both change at the
+second ``clk_core`` edge after the one that takes the last beat, unless a held CTRL write starts the next operation.
+There ``in_ready`` rises, and a STATUS read that the core performs at that edge or later returns FLUSH_BUSY at 0.
+
+Every beat accepted before the first resolved beat belongs to the tile, and every beat accepted after the last resolved
+beat belongs to the next tile. With ``out_ready`` held at 1 the 128 beats leave in 128 consecutive cycles. When
+``out_ready`` is 0 the resolve waits, and no beat is lost or repeated. Once the first beat is offered, ``out_valid`` stays
+1 until the last beat has been taken.
 
 BIST
 ----
 
-A BIST run tests all the macros (64 with four slots) at once with March C- (six elements, ten operations a word). From the cycle in which it
-starts, ``in_ready`` is 0 and STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. The run takes about
-1,300 core cycles. At its end STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each
-partition in which any macro returned a wrong bit, BIST_BUSY falls and ``in_ready`` is released. The run overwrites the
-macros, so the tile is empty afterwards. BIST_DONE and BIST_FAIL are cleared when the next run starts and at a core
-reset.
+A BIST run tests all the macros (64 with four slots) at once with March C- (six elements, ten operations a word). It
+starts at the ``clk_core`` edge at which the core performs the CTRL write, and from that edge ``in_ready`` is 0 and
+STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. ``in_ready`` is released 1,290 core cycles after
+the start when no sample set is in flight. Sets in flight add the cycles that they take to merge. At the end
+STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each partition in which any macro returned
+a wrong bit, BIST_BUSY falls and ``in_ready`` is released. A STATUS read that the core performs at the edge that releases
+``in_ready``, or later, returns BIST_BUSY at 0. The run overwrites the macros, so the tile is empty afterwards. BIST_DONE
+and BIST_FAIL are cleared when the next run starts and at a core reset.
 
 Sustained rate
 --------------
@@ -272,8 +282,9 @@ both resets must be applied once before either is used alone.
        access completed before the reset and carries its data. That access is complete. It is not performed again, even
        where ``reg_req`` is still held after the release, and no acknowledge rises until the next request.
    * - ``rst_core_n`` released
-     - ``in_ready`` is 0 at the first three ``clk_core`` edges after the release, and may rise after them. A beat offered from the first cycle
-       after the release is either accepted and merged once, or refused.
+     - ``in_ready`` rises at the fourth ``clk_core`` edge after the release, or at the fifth where the first edge does
+       not sample the release cleanly. A beat offered from the first cycle after the release is either accepted and
+       merged once, or refused.
      - A request that was still waiting for its acknowledge at the reset is served once the core is out of reset, on
        the registers' reset values. A write that was in progress is performed then, so it is never lost.
    * - ``rst_reg_n`` low
@@ -282,9 +293,10 @@ both resets must be applied once before either is used alone.
        order is free). The requester must start afresh after the release.
    * - ``rst_reg_n`` released
      - Unaffected.
-     - A request may start in the first ``clk_reg`` cycle after the release, or be held through it. The port takes
-       ``reg_req`` from the fourth rising ``clk_reg`` edge after the release on (two synchronizer edges and one
-       registered reset edge), and the acknowledge then comes as many edges later as in steady state.
+     - A request may start in the first ``clk_reg`` cycle after the release, or be held through it. A request held
+       through the release is a new access. The port takes ``reg_req`` from the fourth rising ``clk_reg`` edge after the
+       release on (two synchronizer edges and one registered reset edge), and the acknowledge then comes as many edges
+       later as in steady state.
 
 Where requests meet
 -------------------
@@ -319,7 +331,8 @@ Where requests meet
    * - ``out_ready`` low during a resolve
      - the resolve waits; beats leave in order, none lost or repeated
    * - a register write while a flush or BIST run is in progress
-     - the acknowledge is held until both have ended, and the write then takes effect; reads are served at once
+     - the acknowledge is held until the flush or BIST run has ended, and the write then takes effect; reads are
+       served at once
    * - a DEPTH_TOL write with sample sets in flight
      - the write waits, with ``in_ready`` at 0, until every set accepted before it has entered its partition, and then
        takes effect. Sets accepted before the request are merged with the old tolerance, sets accepted after the
