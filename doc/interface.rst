@@ -334,8 +334,8 @@ Where requests meet
      - the acknowledge is held until the flush or BIST run has ended, and the write then takes effect; reads are
        served at once
    * - a DEPTH_TOL write with sample sets in flight
-     - the write waits, with ``in_ready`` at 0, until every set accepted before it has entered its partition, and then
-       takes effect. Sets accepted before the request are merged with the old tolerance, sets accepted after the
+     - the write waits, with ``in_ready`` at 0, until every set accepted before it has been merged, which takes at most
+       30 ``clk_core`` cycles, and then takes effect. Sets accepted before the request are merged with the old tolerance, sets accepted after the
        acknowledge with the new one, and which is free for sets accepted while the write is being acknowledged
    * - a reset of one domain in mid-traffic or in a register transfer
      - as in the reset table
