@@ -16,7 +16,7 @@ MUTANT_CASE   = case-element-1
 
 # NOT PROVED
 # Tried on the whole partition with the register file's model, and on the top with its partitions.
-MUTANT_OPEN = fmu_part-25 fmu_part-28 fmu-9 fmu-10 fmu-13 fmu-91
+MUTANT_OPEN = fmu_part-25 fmu_part-28 fmu-10 fmu-11 fmu-14 fmu-91
 
 # WHAT EACH PROOF COMPARES
 # The harnesses in tests/mutants/ stretch every later reset to 16 edges. The BIST one also holds the
@@ -59,7 +59,7 @@ proof_files_$(1) = $$(PART_MODEL_FILES)
 proof_model_$(1) = yes
 endef
 
-$(foreach name,fmu_part-25 fmu_part-28 fmu-9,$(eval $(call part_model_proof,$(name))))
+$(foreach name,fmu_part-25 fmu_part-28 fmu-10,$(eval $(call part_model_proof,$(name))))
 
 # The top's two resets are each stretched to 16 edges of their own clock. Its 64 register files stay
 # cells here, because with their model synthesis passed 8 GB within two minutes.
@@ -71,7 +71,7 @@ proof_reset_$(1) = rst_core_n rst_reg_n
 proof_job_$(1)   = $$(PART_PROOF_JOB)
 endef
 
-$(foreach name,fmu-10 fmu-13 fmu-91,$(eval $(call top_proof,$(name))))
+$(foreach name,fmu-11 fmu-14 fmu-91,$(eval $(call top_proof,$(name))))
 
 # ONE PROOF
 # A module without registers is compared as logic alone. The checker refuses links and inputs in its

@@ -9,11 +9,11 @@ MUTANT_TEST_DIR = $(BUILD)/mutant_tests
 MUTANT_RUN      = +test=bist
 
 # SURVIVORS AND THEIR ASSERTIONS
-MUTANT_TESTS = fmu_part-8 fmu_part-21 fmu-10
+MUTANT_TESTS = fmu_part-8 fmu_part-21 fmu-11
 
 mutant_assert_fmu_part-8  = group_loads_on_rising_edge
 mutant_assert_fmu_part-21 = p3_gate_with_valid
-mutant_assert_fmu-10      = a_cleared_after_low
+mutant_assert_fmu-11      = a_cleared_after_low
 
 # BAD CASE
 MUTANT_TEST_CASE = case-comment
