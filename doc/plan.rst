@@ -1452,7 +1452,9 @@ The partition's power changes (clock gates on the occupancy groups, the write co
 the record count) made the sign-off draw its mutants again, and the closing run of release 1.1 repeated that draw. After the mutants that it proved
 equivalent are set aside (two in each partition draw, one in the top's control draw), the new draws catch 26 of 30
 in the partition (86.7%, bar 85%) and 27 of 30 in the top (90%), and 17 of 20 (partition) and 18 of 20 (top) in
-control logic (bar 70%). Both levels pass.
+control logic (bar 70%). Both levels pass. Release 1.5's register port and tolerance mends added one mutant ahead of
+the top's survivors in its draw (the DEPTH_TOL write's wait, caught by the ``regs`` run), so fmu 10, 11 and 14 below
+are fmu 9, 10 and 13 of earlier records. The survivors themselves are the same.
 
 The 12 survivors are listed below with their answers. A new bench run is still not possible, because the sign-off's
 design check allows 12 runs and both levels have 12. The sign-off simulates its mutants without assertions, so an RTL
@@ -1502,17 +1504,17 @@ with a reset of 22 rounds; none was decided (run 2026-12-26-review-runs).
      - ``finish`` ignores ``read_issued``
      - proof, BIST engine
      - equivalent
-   * - fmu 9
+   * - fmu 10
      - slot 0 of one blend takes record 1's unmatched colour with its bit 7 set
      - unreachable, because record 0 must be evicted and the nearest of five candidates cannot hold the fewest of
        eight samples; partition proof with the register file's model
      - open: undecided in 600 s on one thread, with one compare point left; again in 2,673 s of a 3,600 s run, the
        point left at the blend's kept colour bit 7
-   * - fmu 10
+   * - fmu 11
      - ``cleared_q[3]`` stuck at 1
      - assertion ``a_cleared_after_low``, and a proof on the top
      - caught; the proof is undecided in 600 s on one thread
-   * - fmu 13
+   * - fmu 14
      - the register port's read data reloads while ``reg_ack`` is 1
      - the bench checks that ``reg_rdata`` is steady while ``reg_ack`` is 1, and the core holds its data until the
        request falls; proof on the top
