@@ -98,10 +98,23 @@ read setup +85.4 ps and hold +7.0 ps, the 1.2 GHz one +9.4 ps and +7.0 ps, as wr
 pins, which equals the committed doc/fmu_pins.csv. Its manifest names the commit as ``6cfea1f`` with ``-dirty``, since
 the call itself writes runs/signoff.csv in the clone, and the IR maps were drawn there before the hand-off.
 
+Release runs
+------------
+
+The ``--release`` runs of the four configurations ran on the same build after the hand-off, one after another on
+10 cores, each partition run right before its top's, so that the top's power check counts the partitions of its own
+grade, and each into a folder of its own so that the record runs stayed in place::
+
+    SIGNOFF PASS fmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fmu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS fmu_part_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fmu_1200: 31 passed; not applicable: frozen, antenna, faults
+
+They took 512, 1,273, 515 and 1,225 s.
+
 Not run, or open
 ----------------
 
-- The ``--release`` runs of the four configurations were not made, to land within the session.
 - No revision trial was run on this base.
 - The sign-off's DRC ran on sampled windows of the die only.
 - Setup at 833 ps is +8.7 ps at the top and +10.2 ps flat, by design of the threshold voltage swap.

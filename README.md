@@ -25,7 +25,8 @@ same GDS, netlists, views and parasitics at 833 ps as `fmu_part` and `fmu` do at
 closing call, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `6cfea1f` placed where the lock compares,
 with an empty build folder (run `2026-12-27-release-1.5`), rebuilt the base from its sources, found its GDS equal to the
 base record (signoff/base_gds.sha256), and gave SIGNOFF PASS for `fmu_part`, `fmu`, `fmu_part_1200` and `fmu_1200`.
-The `--release` runs were not made for release 1.5 (see Status).
+The `--release` runs of all four on the same build passed too, each partition run right before its top's, and `make
+handoff` collected the hand-off.
 
 Release 1.4 (closing run at `450ea3d`, landed at `271c42a`), release 1.3 (closing run at `e4f8a20`, landed at
 `b7ba8c5`), release 1.2 (closing run at `fa0578d`, landed at `f5b2005`), release 1.1 (closing run at `3212072`, landed
@@ -159,8 +160,9 @@ Closed for release 1.5 (closing run `2026-12-27-release-1.5` at `6cfea1f`):
   `make check-endpoints-case` sees it stop on a case that cuts that bound.
 - One `make signoff SIGNOFF_ARGS=--record` call on a fresh clone placed where the lock compares, with an empty build
   folder: the base rebuilt equal to its record, SIGNOFF PASS for `fmu_part`, `fmu`, `fmu_part_1200` and `fmu_1200`,
-  and every own check passing at both grades, the power report included (5,992 s). `make handoff` on the same build
-  passed, and its pin file equals the committed one.
+  and every own check passing at both grades, the power report included (5,992 s). On the same build the `--release`
+  runs of `fmu_part`, `fmu`, `fmu_part_1200` and `fmu_1200` passed (29, 31, 29 and 31 checks), and `make handoff`
+  passed, its pin file equal to the committed one.
 - The top's share of skew now reads 40.9 to 42.6 ps, inside the 45 ps aim that release 1.4 missed (43.8 to 48.3 ps).
   No step aimed at it: the rebuilt top's tree came out so.
 - Kept from release 1.4: full-load power within its aim, the top's drop at 1.2 GHz within the 1.80% aim (1.74% VDD,
@@ -168,8 +170,6 @@ Closed for release 1.5 (closing run `2026-12-27-release-1.5` at `6cfea1f`):
 
 Open, or thin:
 
-- The `--release` runs were not made for release 1.5, to land within the session; release 1.4's run of `fmu` at
-  909 ps stayed open as well.
 - No revision trial (ID 0x03 by the top's metal stage) was run on release 1.5's base. The metal stages and their
   checks are outside `make signoff` and CI, and last ran at `450ea3d` on release 1.4's base.
 - The ID stays 0x464D5502, so software cannot tell release 1.5 from releases 1.3 and 1.4 by it.
