@@ -52,7 +52,6 @@ module fmu
   logic        start_flush;
   logic        start_bist;
   logic        settings_write;
-  logic        intake_hold;
   logic [COLOR_W-1:0] clear_color;
   logic [15:0] tol_bias;
   logic [3:0]  tol_shift;
@@ -73,6 +72,7 @@ module fmu
   // DATA PATH
   logic                                  intake_ready;
   logic                                  intake_empty;
+  logic [1:0]                            intake_held;
   logic [1:0][LANES-1:0][PARTITIONS-1:0] request;
   logic                                  head;
   logic [1:0][LANES*SET_W-1:0]           entry_data;
@@ -137,7 +137,7 @@ module fmu
     .done_q         (core_done),
     .rdata_q        (core_rdata),
     .sequence_busy  (!accept),
-    .drained        (intake_empty & partitions_idle),
+    .intake_held    (intake_held),
     .flush_busy     (flush_busy),
     .bist_busy      (bist_busy),
     .bist_done      (status_done),
@@ -145,7 +145,6 @@ module fmu
     .start_flush    (start_flush),
     .start_bist     (start_bist),
     .settings_write (settings_write),
-    .intake_hold    (intake_hold),
     .clear_color    (clear_color),
     .tol_bias       (tol_bias),
     .tol_shift      (tol_shift)
@@ -197,7 +196,7 @@ module fmu
     .clk         (intake_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .accept_next (accept_next & !intake_hold),
+    .accept_next (accept_next),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .ready       (intake_ready),
@@ -205,6 +204,7 @@ module fmu
     .request     (request),
     .head        (head),
     .entry_data  (entry_data),
+    .held        (intake_held),
     .empty       (intake_empty)
   );
 

@@ -15,7 +15,7 @@ module fmu_core_regs
 
   // SEQUENCER
   input  logic                  sequence_busy,   // flush or BIST in progress, writes wait
-  input  logic                  drained,         // intake, grants and partitions empty
+  input  logic [1:0]            intake_held,     // intake entries that hold lanes not yet granted
   input  logic                  flush_busy,
   input  logic                  bist_busy,
   input  logic [PARTITIONS-1:0] bist_done,
@@ -23,7 +23,6 @@ module fmu_core_regs
   output logic                  start_flush,
   output logic                  start_bist,
   output logic                  settings_write,
-  output logic                  intake_hold,     // the intake takes no beat after the next edge
 
   // SETTINGS
   output logic [COLOR_W-1:0]    clear_color,
@@ -38,6 +37,10 @@ module fmu_core_regs
   logic [31:0] wdata_s;
   logic        perform;
   logic        tol_access;
+  logic        tol_wait;
+  logic        tol_seen_q;
+  logic        tol_clear;
+  logic [1:0]  older_q;
   logic        do_write;
   logic [31:0] read_value;
 
@@ -52,17 +55,34 @@ module fmu_core_regs
   // Address, data and write flag are held by the protocol, so they are copied once when the
   // request is first seen. A held write then never samples pins that a register-port reset
   // is clearing.
-  assign perform  = pending_q & req_seen & (!write_s | !sequence_busy) & (!tol_access | drained);
+  assign perform  = pending_q & req_seen & (!write_s | !sequence_busy) & (!tol_access | tol_clear);
   assign do_write = perform & write_s;
 
   // TOLERANCE WRITE
-  // The partitions take the tolerance when a set enters their pipeline, so a set accepted before
-  // the write that still waits in the intake or the transport would take the new value. A
-  // DEPTH_TOL write therefore stops the intake and is performed once every set accepted before it
-  // has entered its partition. A beat taken at the edge of the write was accepted while the write
-  // was in progress, where either value is allowed.
-  assign tol_access  = write_s & (addr_s == REG_DEPTH_TOL);
-  assign intake_hold = pending_q & req_seen & tol_access & !perform;
+  // A partition takes the tolerance into its P0 register with a sample set, two edges after the
+  // set's grant. A set accepted before the write may still wait in the intake, or be on its way to
+  // P0, when the write is seen here, so a DEPTH_TOL write waits for those sets alone and the stream
+  // goes on. At the first edge of the wait, older_q marks each intake entry that holds lanes not yet
+  // granted. A mark clears at the edge after its entry holds none, which is no later than the edge
+  // that can write the entry again, so a beat accepted later is never waited for. The write is
+  // performed in the first cycle with no mark left, never in the first cycle of the wait, so the new
+  // value is registered no earlier than the P0 edge of the last marked lane or of any lane granted
+  // before the wait, and P0 takes the old one. The marked lanes are granted within 16 cycles (two
+  // beats, eight lanes a partition at most), so the write is performed at most 17 cycles after a
+  // write to another register would be.
+  assign tol_access = write_s & (addr_s == REG_DEPTH_TOL);
+  assign tol_wait   = pending_q & req_seen & tol_access;
+  assign tol_clear  = tol_seen_q & (older_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tol_wait) begin
+      tol_seen_q <= 1'b0;
+      older_q    <= '0;
+    end else begin
+      tol_seen_q <= 1'b1;
+      older_q    <= (tol_seen_q ? older_q : 2'b11) & intake_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

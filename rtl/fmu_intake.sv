@@ -5,7 +5,7 @@ module fmu_intake
   input  logic                                  clk,          // intake branch
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic                                  accept_next,  // no flush, BIST or tolerance write after the next edge
+  input  logic                                  accept_next,  // no flush or BIST after the next edge
   input  logic                                  in_valid,
   input  logic [LANES*SET_W-1:0]                in_data,
   output logic                                  ready,        // a flop, reset low
@@ -13,6 +13,7 @@ module fmu_intake
   output logic [1:0][LANES-1:0][PARTITIONS-1:0] request,      // pending lanes, one-hot partition
   output logic                                  head,         // entry of the older beat
   output logic [1:0][LANES*SET_W-1:0]           entry_data,
+  output logic [1:0]                            held,         // entry holds lanes not yet granted
   output logic                                  empty
 );
 
@@ -39,6 +40,7 @@ module fmu_intake
   // overwrite it.
   assign free[0] = ~|live[0];
   assign free[1] = ~|live[1];
+  assign held    = ~free;
   assign empty   = free[0] & free[1];
   assign ready   = ready_q;
   assign target  = free[head] ? head : ~head;
@@ -96,9 +98,8 @@ module fmu_intake
   assign older_left  = !free[head] & crowded[head];
   assign newer_left  = !free[~head];
 
-  // The ready flop resets low and takes the next state of the sequencer and of the register
-  // decode, so that in_ready needs only the synchronizer output beside it and no logic between
-  // this flop and the pin.
+  // The ready flop resets low and takes the sequencer's next state, so that in_ready needs
+  // only the synchronizer output beside it and no logic between this flop and the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending   <= '0;
