@@ -207,7 +207,7 @@ at one rising ``clk_reg`` edge at least, so that the port sees each request end.
 while ``reg_ack`` is 1 after a read. ``reg_ack`` changes only at rising edges of ``clk_reg``, so the requester needs no
 synchronizer. ``reg_ack`` rises at the third ``clk_reg`` edge after the first edge that samples ``reg_req`` at 1, or at
 the fourth where a synchronizer takes an extra edge, and falls in the same way after ``reg_req`` falls. A write held by
-a flush or BIST run, and a DEPTH_TOL write with sample sets in flight, wait in addition (see Where requests meet).
+a flush or BIST run, and a DEPTH_TOL write, wait in addition (see Where requests meet).
 
 ============= ============ ====== ======================== ============================================================
 address       name         access reset                    bits
@@ -231,6 +231,8 @@ Flush
 A flush starts at the ``clk_core`` edge at which the core performs the CTRL write, and from that edge ``in_ready`` is 0.
 Every sample set accepted before it is merged, and then the tile is resolved and returned on ``out_*``. ``out_valid``
 rises at the tenth ``clk_core`` edge after the start when no sample set is in flight, and at most 40 edges after it.
+A flush that starts before the tenth ``clk_core`` edge after a core reset release (the eleventh where the first edge
+does not sample the release cleanly) counts from that edge.
 ``in_ready`` stays 0, and STATUS.FLUSH_BUSY stays 1, until the last of the 128 beats has been taken. Both change at the
 second ``clk_core`` edge after the one that takes the last beat, unless a held CTRL write starts the next operation.
 There ``in_ready`` rises, and a STATUS read that the core performs at that edge or later returns FLUSH_BUSY at 0.
@@ -246,7 +248,9 @@ BIST
 A BIST run tests all the macros (64 with four slots) at once with March C- (six elements, ten operations a word). It
 starts at the ``clk_core`` edge at which the core performs the CTRL write, and from that edge ``in_ready`` is 0 and
 STATUS.BIST_BUSY is 1. Sample sets accepted before are merged first. ``in_ready`` is released 1,290 core cycles after
-the start when no sample set is in flight. Sets in flight add the cycles that they take to merge. At the end
+the start when no sample set is in flight. Sets in flight add the cycles that they take to merge. A run that starts
+before the tenth ``clk_core`` edge after a core reset release (the eleventh where the first edge does not sample the
+release cleanly) counts from that edge. At the end
 STATUS.BIST_DONE has a bit set for each partition, STATUS.BIST_FAIL a bit for each partition in which any macro returned
 a wrong bit, BIST_BUSY falls and ``in_ready`` is released. A STATUS read that the core performs at the edge that releases
 ``in_ready``, or later, returns BIST_BUSY at 0. The run overwrites the macros, so the tile is empty afterwards. BIST_DONE
@@ -255,10 +259,10 @@ and BIST_FAIL are cleared when the next run starts and at a core reset.
 Sustained rate
 --------------
 
-With ``out_ready`` at 1, no flush, BIST run or DEPTH_TOL write in progress, and every beat naming eight different
-partitions in its eight lanes, ``in_ready`` stays 1 and a beat is accepted in every cycle: eight sample sets a cycle. A beat in which
-several lanes name one partition takes one cycle for each lane that the partition receives, and beats that follow can
-share those cycles. Each partition takes one sample set a cycle.
+With ``out_ready`` at 1, no flush or BIST run in progress, and every beat naming eight different partitions in its eight
+lanes, ``in_ready`` stays 1 and a beat is accepted in every cycle: eight sample sets a cycle. A beat in which several
+lanes name one partition takes one cycle for each lane that the partition receives, and beats that follow can share
+those cycles. Each partition takes one sample set a cycle.
 
 Resets
 ------
@@ -334,8 +338,10 @@ Where requests meet
      - the acknowledge is held until the flush or BIST run has ended, and the write then takes effect; reads are
        served at once
    * - a DEPTH_TOL write with sample sets in flight
-     - the write waits, with ``in_ready`` at 0, until every set accepted before it has been merged, which takes at most
-       30 ``clk_core`` cycles, and then takes effect. Sets accepted before the request are merged with the old tolerance, sets accepted after the
+     - the write waits until every set accepted before the request has entered its partition, and then takes effect. It
+       is performed 1 to 17 ``clk_core`` cycles later than a write to another register would be (1 when no set waits in
+       the intake), and ``reg_ack`` follows it as for any write. ``in_ready`` and the stream are as they would be
+       without the write. Sets accepted before the request are merged with the old tolerance, sets accepted after the
        acknowledge with the new one, and which is free for sets accepted while the write is being acknowledged
    * - a reset of one domain in mid-traffic or in a register transfer
      - as in the reset table
