@@ -160,11 +160,21 @@ acknowledge low while the requester still holds ``reg_req``, that flop holds the
 ``reg_req`` falls. The core leaves reset with its handshake cleared, so without it the core would serve the acknowledged
 access a second time.
 
-The partitions take the depth tolerance when a set enters P0. A DEPTH_TOL write is therefore performed only once the
-intake, the grant and transport registers and the partitions' pipelines hold no set, so every set accepted before it
-has been merged. While it waits, the register decode holds the intake's ready flop low, so that the wait ends. A set
-accepted before the write can then never take the new value. With sixteen sets queued for one partition the wait was
-up to 25 cycles in simulation, against the interface's 30.
+The partitions take the depth tolerance when a set enters P0, two edges after its grant, so a DEPTH_TOL write must wait
+for the sets accepted before the request that are still in the intake or in transport. When the register decode first
+sees such a write, it marks each of the two intake entries that still holds lanes not yet granted. A mark clears at the
+edge after its entry holds none, which is no later than the first edge that can write a new beat into it, so a beat
+accepted after the request is never waited for. The write is performed in the first cycle with no mark left, and never
+in the first cycle of the wait, so the new value is registered no earlier than the P0 edge of any lane granted before
+it. The intake runs on meanwhile and ``in_ready`` does not see the write.
+
+The wait is bounded as follows. The two marked beats hold at most eight lanes for any one partition each, and a
+partition takes one lane a cycle. The older beat is granted first and is empty after at most 8 cycles, and the newer one
+then leads and is empty after at most 8 more, so the last marked lane is granted by the 16th edge of the wait. Its mark
+clears an edge later, and the write is performed in the cycle after that. A write to any other register is performed in
+the first cycle, so a DEPTH_TOL write comes 1 to 17 core cycles later, and 1 when the intake holds no lane. A set
+accepted before the request has been granted before the wait begins, or is marked, since the request crosses two
+synchronizer edges and the decode's own register ahead of the wait.
 
 Partition interface
 -------------------
@@ -206,8 +216,8 @@ flops. The top registers each partition output again before it uses it.
    * - ``cfg_clear_color``, ``cfg_tol_bias``, ``cfg_tol_shift``
      - in
      - 32, 16, 4
-     - settings. The tolerance changes only while no set is in flight to or in the partition, and the clear colour
-       never during a resolve
+     - settings. P0 takes the tolerance with each set, two edges after the grant, and a DEPTH_TOL write changes it no
+       earlier than the P0 edge of any set granted before the write. The clear colour never changes during a resolve
    * - ``bist_start``
      - in
      - 1
