@@ -64,3 +64,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 2026-12-27-grid-3,2026-12-27,,fmu,grid attempt 3: channel straps moved to the rows' middle (final report at 833 ps),13.3,0,6.4,,,,,2026-12-27-grid-1200.rst
 2026-12-27-release-1.5-part,2026-12-27,6cfea1f,fmu_part,whole sign-off of fmu_part_1200 (833 ps),15.2,0,5.2,0,0,3084,21297,2026-12-27-release-1.5.rst
 2026-12-27-release-1.5-top,2026-12-27,6cfea1f,fmu,whole sign-off of fmu_1200 (833 ps),8.7,0,7.0,0,0,4682,30630,2026-12-27-release-1.5.rst
+2026-12-27-stream-tolerance-top,2026-12-27,c0b42af,fmu,scratch layout of the DEPTH_TOL mend (final report at 833 ps),10.1,0,8.1,,,,,2026-12-27-stream-tolerance.rst
+2026-12-27-release-1.6-part,2026-12-27,dd266eb,fmu_part,whole sign-off of fmu_part_1200 (833 ps),15.2,0,5.2,0,0,3084,21297,2026-12-27-release-1.6.rst
+2026-12-27-release-1.6-top,2026-12-27,dd266eb,fmu,whole sign-off of fmu_1200 (833 ps),10.2,0,8.1,0,0,4591,29971,2026-12-27-release-1.6.rst
