@@ -1462,9 +1462,7 @@ The partition's power changes (clock gates on the occupancy groups, the write co
 the record count) made the sign-off draw its mutants again, and the closing run of release 1.1 repeated that draw. After the mutants that it proved
 equivalent are set aside (two in each partition draw, one in the top's control draw), the new draws catch 26 of 30
 in the partition (86.7%, bar 85%) and 27 of 30 in the top (90%), and 17 of 20 (partition) and 18 of 20 (top) in
-control logic (bar 70%). Both levels pass. Release 1.5's register port and tolerance mends added one mutant ahead of
-the top's survivors in its draw (the DEPTH_TOL write's wait, caught by the ``regs`` run), so fmu 10, 11 and 14 below
-are fmu 9, 10 and 13 of earlier records. The survivors themselves are the same.
+control logic (bar 70%). Both levels pass. The numbers below are those of the current draw.
 
 The 12 survivors are listed below with their answers. A new bench run is still not possible, because the sign-off's
 design check allows 12 runs and both levels have 12. The sign-off simulates its mutants without assertions, so an RTL
