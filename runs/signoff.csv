@@ -3,36 +3,36 @@ fmu,bench_merge_sets_per_cycle,8
 fmu,bench_resolve_cycles,128
 fmu,bench_window_end_ns,387.7
 fmu,bench_window_start_ns,25
-fmu,cell_area_um2,4681.9
+fmu,cell_area_um2,4591.26
 fmu,core_area_um2,123351
 fmu,die_area_um2,124966
 fmu,excepted_endpoints,310
 fmu,exceptions,12
-fmu,hold_slack_ns,0.007037
+fmu,hold_slack_ns,0.008114
 fmu,max_delays_ns,0.874
 fmu,period_ns,0.909
-fmu,power_mw,530.123
-fmu,setup_slack_ns,0.084725
-fmu,synth_cells,16602
-fmu,timed_endpoints,28534
-fmu,wire_length_um,749928
+fmu,power_mw,529.347
+fmu,setup_slack_ns,0.086205
+fmu,synth_cells,16555
+fmu,timed_endpoints,28546
+fmu,wire_length_um,718898
 fmu_1200,bench_merge_sets_per_cycle,8
 fmu_1200,bench_resolve_cycles,128
 fmu_1200,bench_window_end_ns,356.9
 fmu_1200,bench_window_start_ns,24.6
-fmu_1200,cell_area_um2,4681.9
+fmu_1200,cell_area_um2,4591.26
 fmu_1200,core_area_um2,123351
 fmu_1200,die_area_um2,124966
 fmu_1200,excepted_endpoints,310
 fmu_1200,exceptions,12
-fmu_1200,hold_slack_ns,0.007037
+fmu_1200,hold_slack_ns,0.008114
 fmu_1200,max_delays_ns,0.798
 fmu_1200,period_ns,0.833
-fmu_1200,power_mw,577.802
-fmu_1200,setup_slack_ns,0.008725
-fmu_1200,synth_cells,16602
-fmu_1200,timed_endpoints,28534
-fmu_1200,wire_length_um,749928
+fmu_1200,power_mw,576.955
+fmu_1200,setup_slack_ns,0.010205
+fmu_1200,synth_cells,16555
+fmu_1200,timed_endpoints,28546
+fmu_1200,wire_length_um,718898
 fmu_eco,bench_merge_sets_per_cycle,8
 fmu_eco,bench_resolve_cycles,128
 fmu_eco,bench_window_end_ns,387.7
