@@ -4,7 +4,8 @@ Release 1.6 closing run
 Run ``2026-12-27-release-1.6``: ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of main at commit
 ``dd266eb``, placed beside the project's lock so that the lock check compares, with an empty build folder and an empty
 HOME. Layouts ran on 4 threads, the sign-off command on 10 cores and the own checks on 4 threads. The call ran once,
-from 21:17 UTC to 22:46 UTC (5,310 s).
+from 21:17 UTC to 22:46 UTC (5,310 s). CI (.ci/run on a clean clone of ``717e005``, which adds only records and
+documents to ``dd266eb``) passed 13 of 13 steps in 552 s after the release runs.
 
 The base is release 1.5's flow on the RTL with the DEPTH_TOL mend (runs/2026-12-27-stream-tolerance.rst). Its record
 was written from a scratch layout of the same RTL at four threads, and the call rebuilt both levels equal to it::

@@ -94,7 +94,7 @@ placement of both levels (the top on the routed partition's views) with the equi
 partition, the top's placement stage on a case whose constraints leave one endpoint unconstrained (it must stop), the
 early sign-off of both levels at both grades and the floorplan check. Each level's placement stage stops on an
 unconstrained endpoint that it does not list as untimed on purpose (the top lists none). The command ends with a line
-that counts the steps passed and failed, and took about 11 minutes (683 s, 13 of 13 steps, at commit `6cfea1f`) on
+that counts the steps passed and failed, and took about 9 minutes (552 s, 13 of 13 steps, at commit `717e005`) on
 this machine. .ci/run runs it on
 a clean checkout and first stops, naming the disk, when less than 10 GB is free.
 
