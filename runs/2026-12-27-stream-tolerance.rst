@@ -50,11 +50,14 @@ latest acknowledge, traffic / queued / idle           edge 6 / 8 / not read     
 Mutants
 -------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the mended RTL and bench, before the release's layout:
-``fmu_part`` 26 of 30 and 17 of 20, ``fmu`` 27 of 30 and 18 of 20, as in release 1.5. The top's draw keeps its
-survivors' numbers (fmu 10, 11, 14, 91 and 102). The mutant that release 1.5's intake hold gave is gone with the hold,
-and the write-flag mutant of the tolerance access (fmu 7) is caught by ``regs``. At 833 ps the first try failed before
-any mutant ran, on a race of the bench at a core reset asserted on a core edge (below).
+``signoff run --only lock,design,bench,coverage,mutants`` at each configuration on the mended RTL and final bench
+(``dd266eb``), before the closing call's layout: ``fmu_part`` 26 of 30 and 17 of 20, ``fmu`` 27 of 30 and 18 of 20, as
+in release 1.5. A scratch layout of the same RTL, which wrote the base record (setup +10.2 ps and hold +8.1 ps at the
+top at 833 ps in a sign-off run limited to slack, electrical and clocks), was built before this check, since the layout
+does not read the bench; a first check at 909 ps with the bench of ``f100e31`` gave the same figures. The top's draw
+keeps its survivors' numbers (fmu 10, 11, 14, 91 and 102). The mutant that release 1.5's intake hold gave is gone with
+the hold, and the write-flag mutant of the tolerance access (fmu 7) is caught by ``regs``. At 833 ps the first try
+failed before any mutant ran, on a race of the bench at a core reset asserted on a core edge (below).
 
 Bench race at 833 ps
 --------------------

@@ -154,8 +154,8 @@ Closed for release 1.6 (closing run `2026-12-27-release-1.6` at `dd266eb`):
   (one did so at 833 ps once the mended RTL moved the run's events) no longer races the check.
 - The FMU interface says again that a DEPTH_TOL write leaves `in_ready` as it is, states the write's wait, and gives
   the flush and BIST figures for an operation that starts before the tenth core edge after a core reset release.
-- The mutant check ran on the changed RTL and bench before the release's layout, and the bars hold at all four
-  configurations (runs/2026-12-27-stream-tolerance.rst).
+- The mutant check ran on the changed RTL and final bench before the closing call's layout (after the scratch layout
+  that wrote the base record), and the bars hold at all four configurations (runs/2026-12-27-stream-tolerance.rst).
 - One `make signoff SIGNOFF_ARGS=--record` call on a fresh clone placed where the lock compares, with an empty build
   folder: the base rebuilt equal to its record, SIGNOFF PASS for `fmu_part`, `fmu`, `fmu_part_1200` and `fmu_1200`,
   and every own check passing at both grades, the power report included (5,310 s). On the same build the `--release`
